@@ -12,6 +12,9 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Shift is on for the whole mode.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets released through shift, since a reset would
+# clear the chains; functional mode keeps them free.
+set_case_analysis 1 [get_ports {core_rst_n port_rst_n}]
 
 # DERATES
 set_timing_derate -early 0.95

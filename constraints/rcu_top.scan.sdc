@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 # Shift is on for the whole mode.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset released through shift, since a reset would
+# clear the chains; functional mode keeps them free.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n port*_rst_n}]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -23,7 +26,7 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-set tester_inputs [get_ports {strm*_data[*] strm*_valid strm*_sof strm*_eof strm*_sos strm*_eos port*_tx_ready ring_in_* scan_in[*] core_rst_n ring_rst_n port*_rst_n}]
+set tester_inputs [get_ports {strm*_data[*] strm*_valid strm*_sof strm*_eof strm*_sos strm*_eos port*_tx_ready ring_in_* scan_in[*]}]
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 5000 $tester_inputs
 set_input_delay {*}$scan_outside -min 0 $tester_inputs

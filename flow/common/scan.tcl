@@ -13,17 +13,57 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Where a flop counts for the chain order. Once the tree is built, flops on
+# one leaf net share their leaf driver's place, so that neighbours in a chain
+# share a clock buffer and the shift path needs no hold buffer; before it, the
+# flop's own place.
+set ::scan_by_leaf 0
+proc scan_position {inst} {
+  if {$::scan_by_leaf} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        return [scan_center [$driver getInst]]
+      }
+    }
+  }
+  return [scan_center $inst]
+}
+
+# Flops on one leaf keep their own snake order among themselves.
+proc scan_leaf_name {inst} {
+  if {$::scan_by_leaf} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
+
 # Flops sorted west to east, turning north and south in columns of width
 # step, so that a chain snakes along its band.
 proc scan_snake {flops step} {
   set keyed {}
   foreach inst $flops {
-    lassign [scan_center $inst] x y
+    lassign [scan_position $inst] x y
     set column [expr {$x / $step}]
     set rank [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $rank [$inst getName] $inst]
+    lassign [scan_center $inst] own_x own_y
+    set own_column [expr {$own_x / $step}]
+    set own_rank [expr {$own_column % 2 ? -$own_y : $own_y}]
+    lappend keyed [list $column $rank [scan_leaf_name $inst] $own_column $own_rank [$inst getName] $inst]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }]
+  set keyed [lsort -index 5 $keyed]
+  foreach index {4 3} {
+    set keyed [lsort -integer -index $index $keyed]
+  }
+  set keyed [lsort -index 2 $keyed]
+  foreach index {1 0} {
+    set keyed [lsort -integer -index $index $keyed]
+  }
+  return [lmap entry $keyed { lindex $entry 6 }]
 }
 
 proc scan_net {block inst pin} {
@@ -43,6 +83,7 @@ proc scan_net {block inst pin} {
 # between two lockup latches, each clocked by the flop that launches into it,
 # so that shift tolerates the skew between the two trees.
 proc scan_stitch {placed} {
+  set ::scan_old_nets {}
   set block [ord::get_db_block]
   set db [ord::get_db]
   set count $::env(SCAN_CHAINS)
@@ -64,7 +105,7 @@ proc scan_stitch {placed} {
   # MAIN CLOCK BANDS
   set flops [dict get $domains $main]
   if {$placed} {
-    set flops [lmap entry [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_center $inst] 1] $inst }]] { lindex $entry 1 }]
+    set flops [lmap entry [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_position $inst] 1] $inst }]] { lindex $entry 1 }]
   } else {
     set flops [lmap entry [lsort -index 0 [lmap inst $flops { list [$inst getName] $inst }]] { lindex $entry 1 }]
   }
@@ -159,6 +200,10 @@ proc scan_stitch {placed} {
         continue
       }
       set si [$item findITerm SI]
+      set old [$si getNet]
+      if {$old ne "NULL"} {
+        lappend ::scan_old_nets $old
+      }
       $si disconnect
       $si connect $previous
       set previous [scan_net $block $item QN]
@@ -198,4 +243,50 @@ proc scan_stitch {placed} {
     }
     utl::info FLW 803 "scan chain $chain: [llength [lindex $chains $chain]] cells"
   }
+}
+
+# After a second stitching, buffers that repair put on the old shift paths
+# may drive nothing. Each such buffer goes, and then its input net is looked
+# at in turn.
+proc scan_sweep {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set pending $::scan_old_nets
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set id [$net getId]
+    if {[dict exists $seen $id]} {
+      continue
+    }
+    dict set seen $id 1
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      dict unset seen [$input getId]
+      lappend pending $input
+    }
+  }
+  utl::info FLW 804 "scan sweep: $removed buffers without a load removed"
 }

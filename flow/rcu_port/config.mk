@@ -55,11 +55,23 @@ export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
+# SLVT clock buffers take the mean insertion from 671 to 589 ps at SS and
+# the hold buffers after the tree from 9,284 to 8,648.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
+# Scan shift puts one clock on both pins: the port_clk tree is padded to the
+# core_clk tree's mean, and the chains are stitched again by leaf buffer.
+export RCU_CLOCK_PAD = core_clk port_clk port_clk
+export RCU_SCAN_RESTITCH = 1
 export HOLD_SLACK_MARGIN = 15
+
+# ELECTRICAL
+# Slew is repaired 10% below the Liberty limit, because the routed wires come
+# out longer than the estimates (14 pins at 0.325 ns against 0.32 ns at FF).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -31,8 +31,68 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 852 "eco: $renamed orphaned scan output nets renamed"
 
+# TIMING
+# Routed wires differ from the estimates that repair saw, so the last setup
+# and hold misses are repaired on the extracted database. Only new and
+# resized cells may move, and only their nets are routed again.
+set changed [expr {$renamed > 0}]
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+utl::info FLW 854 [format "eco before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      $inst setPlacementStatus PLACED
+      if {[dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+      }
+    } elseif {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isFiller]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 855 "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 856 "eco: nets are left unrouted"
+  }
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  utl::info FLW 857 [format "eco after: setup %.1f ps, hold %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  set changed 1
+}
+
 # The database is written only when it changed, so that the stages after
 # it stay up to date otherwise.
-if {$renamed > 0} {
+if {$changed} {
   write_db $::env(RESULTS_DIR)/5_route.odb
 }

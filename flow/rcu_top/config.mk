@@ -98,6 +98,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/rcu_top/tree.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# ELECTRICAL
+# Slew and load are repaired 10% inside the Liberty limits, since routed
+# wires come out longer than the estimates.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # ROUTING
 # Clock nets between buffers, the trunk among them, route on M6 and M7.
 export MIN_ROUTING_LAYER = M2

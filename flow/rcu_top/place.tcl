@@ -32,3 +32,5 @@ foreach index {0 1 2 3} {
 set gate_y [expr {$sram_bottom - 3.0}]
 place_near u_pool.u_set_a.u_set_gate.u_icg [expr {$centre - 3.0}] $gate_y
 place_near u_pool.u_set_b.u_set_gate.u_icg [expr {$centre + 3.0}] $gate_y
+
+source [file join [file dirname [info script]] scan_return.tcl]

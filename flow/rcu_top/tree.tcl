@@ -232,5 +232,17 @@ foreach head $heads {
   utl::info FLW 44 [format "tree under %s: %d sinks from %.1f to %.1f ps" [$head getName] [llength $sinks] $earliest $latest]
 }
 
+# PORT CLOCK PINS
+# In scan shift both clock pins of a partition carry scan_clk, and the
+# partition's own trees are balanced from its pins. Each port clock's pin is
+# therefore padded to the arrival at the same partition's core_clk pin.
+set_propagated_clock [get_clocks port*_clk]
+foreach index {0 1 2 3} {
+  set port_pin [[$block findInst u_port${index}] findITerm port_clk]
+  set port_net [$port_pin getNet]
+  set core_arrival [plan_clock_arrival [get_pins u_port${index}/core_clk]]
+  plan_pad_net [$port_net getName] [get_pins u_port${index}/port_clk] $core_arrival [driver_location $port_net]
+}
+
 # TIMING REPAIR
 source flow/common/post_cts.tcl
