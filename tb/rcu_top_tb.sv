@@ -506,6 +506,24 @@ module rcu_top_tb;
     reg_write(port, REG_CONTROL, CONTROL_COMMIT | reg_model[port][REG_CONTROL]);
   endtask
 
+  // Waits until FRAMES_IN has counted every frame accepted at the stream
+  // port, which is when the last of them took its sets
+  task automatic wait_taken(int port, real limit_ns = 20000.0);
+    logic [15:0] value;
+    longint limit;
+    limit = now_ps() + longint'(limit_ns * 1000.0);
+    forever begin
+      reg_read(port, REG_FRAMES_IN, value);
+      if (value == 16'(frames_started[port])) begin
+        break;
+      end
+      if (now_ps() > limit || stop_request) begin
+        fail($sformatf("port %0d: FRAMES_IN stays %0d with %0d frames accepted", port, value, frames_started[port]));
+        break;
+      end
+    end
+  endtask
+
   task automatic check_counters(int port);
     reg_expect(port, REG_FRAMES_IN, 16'(frames_started[port]), 16'hffff, "FRAMES_IN");
     reg_expect(port, REG_FRAMES_OUT, 16'(frames_started[port]), 16'hffff, "FRAMES_OUT");
@@ -1184,11 +1202,91 @@ module rcu_top_tb;
     end
   endtask
 
+  // A commit that changes only the target set, taking effect at the frame
+  // start right behind a re-encoded frame. The new frame has the same source
+  // words, and it must be coded with the new target although the sets that
+  // the engines hold still match its source set.
+  task automatic run_retarget(int port);
+    int first;
+    int second;
+    int serial;
+    logic [7:0] addrs [$];
+    logic [15:0] values [$];
+    first = load_case("broad");
+    second = load_case("retarget");
+    if (!usable(first, "a change of target") || !usable(second, "a change of target")) begin
+      return;
+    end
+    for (int i = 0; i < 9; i++) begin
+      if (case_param[first][i] != case_param[second][i]) begin
+        fail("cases broad and retarget differ in their source sets");
+        return;
+      end
+    end
+
+    load_sets(port, first, 1'b1);
+    wait_status(port, ST_GRANTED, ST_GRANTED, "grant for broad");
+    for (int i = 0; i < 9; i++) begin
+      addrs.push_back(REG_TARGET_SET + 8'(i));
+      values.push_back(case_param[second][9 + i]);
+    end
+    reg_write_list(port, addrs, values);
+
+    serial = send_case(port, first, KIND_CODE);
+    wait_started(serial);
+    wait_taken(port);
+    commit(port);
+    if (frame_done_ps.exists(serial)) begin
+      fail($sformatf("port %0d: frame %0d left before the commit, so the next frame does not follow it", port, serial));
+    end
+    void'(send_case(port, second, KIND_CODE));
+    drain_port(port);
+    status_expect(port, ST_REENCODE | ST_SOURCE_REFUSED | ST_TARGET_REFUSED | ST_COMMIT_PENDING, ST_REENCODE,
+                  "frame after a change of target");
+  endtask
+
+  // Frames queued behind a stopped link. One-line frames stop in the engines
+  // only once four chunk lengths of each engine wait for the merge, so five
+  // frames can be taken while the merge holds the first. A frame with other
+  // sets follows them and must wait at the input until the link moves on.
+  task automatic run_backlog(int port);
+    int short_case;
+    int long_case;
+    int serial;
+    int pattern_before;
+    logic [15:0] value;
+    short_case = load_case("line");
+    long_case = load_case("broad");
+    if (!usable(short_case, "a backlog") || !usable(long_case, "a backlog")) begin
+      return;
+    end
+    load_sets(port, short_case, 1'b1);
+    wait_status(port, ST_GRANTED, ST_GRANTED, "grant for line");
+
+    pattern_before = sink_pattern[port];
+    sink_pattern[port] = 3;
+    for (int i = 0; i < 5; i++) begin
+      serial = send_case(port, short_case, KIND_CODE);
+      wait_started(serial);
+      wait_taken(port);
+    end
+    load_sets(port, long_case, 1'b1);
+    void'(send_case(port, long_case, KIND_CODE));
+    repeat (2000) @(posedge core_clk);
+    reg_read(port, REG_FRAMES_IN, value);
+    note($sformatf("port %0d: %0d frames taken behind the stopped link, %0d accepted", port, value, frames_started[port]));
+    sink_pattern[port] = pattern_before;
+    drain_port(port);
+    status_expect(port, ST_REENCODE | ST_SOURCE_REFUSED | ST_TARGET_REFUSED | ST_COMMIT_PENDING, ST_REENCODE,
+                  "frame after a backlog");
+  endtask
+
   // Two slices of 2,304 pixels (R1), two slice rows, a last group of one
-  // pixel on lines with a line above, and ICH groups on history entries that
-  // the line has not filled. Ports 2 and 3 re-encode here, because every
-  // port holds its own engines and the other runs re-encode mostly on ports
-  // 0 and 1.
+  // pixel on lines with a line above, ICH groups on history entries that the
+  // line has not filled, a frame of 512 lines, coded chunks of more than 64
+  // words and frames queued behind a stopped link. Ports 2 and 3 re-encode
+  // here, because every port holds its own engines and the other runs
+  // re-encode mostly on ports 0 and 1.
   task automatic test_cases_b();
     set_port_periods(5.3, 8.9, 1.6, 2.3);
     start_up();
@@ -1199,11 +1297,14 @@ module rcu_top_tb;
       begin
         run_case(2, "wide");
         run_case(2, "slices2x");
+        run_case(2, "tall");
+        run_backlog(2);
       end
       begin
         run_case(3, "wide");
         run_case(3, "lone");
         run_case(3, "history");
+        run_retarget(3);
       end
     join
     feed_on[0] = 1'b0;
@@ -1222,8 +1323,8 @@ module rcu_top_tb;
     return 16'((mppf << 8) | (max << 4) | init);
   endfunction
 
-  // Commits the base sets with up to four registers changed, passes a frame
-  // and compares STATUS
+  // Commits the base sets with some registers changed, passes a frame and
+  // compares STATUS. Each change breaks one rule and leaves the others met.
   task automatic refusal(int port, logic [15:0] base [18], int changes [$], logic [15:0] mask,
                          logic [15:0] expected, string what);
     logic [15:0] params [18];
@@ -1328,7 +1429,10 @@ module rcu_top_tb;
     wait_status(2, ST_GRANTED, ST_GRANTED, "grant");
 
     refusal(2, base, '{2, 3 * width, 11, 3 * width}, source_only, ST_SOURCE_REFUSED, "three slices per line");
-    refusal(2, base, '{0, 2, 2, 4, 9, 2, 11, 4}, source_only, ST_SOURCE_REFUSED, "slice_width 2");
+    refusal(2, base, '{0, 2, 2, 4, 9, 2, 11, 4, 4, 128, 5, qp_word(0, 7, 1), 13, 96, 14, qp_word(0, 7, 1)},
+            source_only, ST_SOURCE_REFUSED, "slice_width 2");
+    refusal(2, base, '{0, 1, 2, 2, 9, 1, 11, 2, 4, 256, 5, qp_word(0, 7, 1), 13, 200, 14, qp_word(0, 7, 1)},
+            source_only, ST_SOURCE_REFUSED, "slice_width 1");
     refusal(2, base, '{0, 2305, 2, 2305, 9, 2305, 11, 2305, 4, 96, 5, qp_word(0, 7, 1), 13, 80, 14, qp_word(0, 7, 1)},
             source_only, ST_SOURCE_REFUSED, "slice_width 2,305");
     refusal(2, base, '{1, 0, 10, 0}, source_only, ST_SOURCE_REFUSED, "slice_height 0");
@@ -1345,8 +1449,16 @@ module rcu_top_tb;
     if (3 * bpp < 16 * (4 + 9 * 7)) begin
       refusal(2, base, '{5, qp_word(0, 7, 7)}, source_only, ST_SOURCE_REFUSED, "source line cannot fit");
     end
-    refusal(2, base, '{0, 2304, 2, 2304, 9, 2304, 11, 2304, 4, 160, 5, qp_word(0, 7, 2), 13, 128, 14, qp_word(0, 7, 2)},
-            source_only, ST_SOURCE_REFUSED, "chunk over 18,432 bits");
+
+    // Chunk limit, one step of bpp16 above the largest accepted value. The
+    // three bpp16 values (129, 130 and 1,021) set every bit of the register
+    // between them.
+    refusal(2, base, '{0, 2304, 2, 4608, 9, 2304, 11, 4608, 4, 129}, source_only, ST_SOURCE_REFUSED,
+            "chunk limit at 2,304 pixels");
+    refusal(2, base, '{0, 2280, 2, 4560, 9, 2280, 11, 4560, 4, 130}, source_only, ST_SOURCE_REFUSED,
+            "chunk limit at 2,280 pixels");
+    refusal(2, base, '{0, 289, 2, 578, 9, 289, 11, 578, 4, 1021}, source_only, ST_SOURCE_REFUSED,
+            "chunk limit at 289 pixels");
 
     refusal(2, base, '{9, width + 3 <= 2304 ? width + 3 : width - 3}, both, ST_TARGET_REFUSED, "target slice_width");
     refusal(2, base, '{10, slice_height + 1}, both, ST_TARGET_REFUSED, "target slice_height");
