@@ -176,15 +176,19 @@ module rcu_tb_ring (
     fail($sformatf("ring: header %h returned without its data flit", header));
   endfunction
 
+  // The first edge is not judged. From a random start the reset acts only
+  // at that edge, because a reset that is low from time zero never falls.
+  bit edge_seen = 1'b0;
+
   always @(posedge clk) begin
     if (ring_clear_receiver) begin
       ring_clear_receiver = 1'b0;
       have_header = 1'b0;
     end
-    if (out_valid && !rst_n) begin
+    if (out_valid && !rst_n && edge_seen) begin
       fail($sformatf("ring: ring_out_valid high %0.3f ns after ring_rst_n fell", real'(now_ps() - ring_fall_ps) / 1000.0));
     end
-    if (out_valid) begin
+    if (out_valid && edge_seen) begin
       if (out_first) begin
         if (have_header) begin
           lone_header(held_header, held_owner);
@@ -199,6 +203,7 @@ module rcu_tb_ring (
         fail($sformatf("ring: data flit %h returned with no header", out_data));
       end
     end
+    edge_seen = 1'b1;
   end
 
 endmodule

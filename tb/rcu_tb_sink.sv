@@ -121,18 +121,23 @@ module rcu_tb_sink #(
     link_position[PORT] = 0;
   endfunction
 
+  // The first edge is not judged. From a random start the reset acts only
+  // at that edge, because a reset that is low from time zero never falls.
+  bit edge_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (valid && !port_rst_n) begin
+    if (valid && !port_rst_n && edge_seen) begin
       fail($sformatf("port %0d: tx_valid high %0.3f ns after port%0d_rst_n fell", PORT,
                      real'(now_ps() - port_fall_ps[PORT]) / 1000.0, PORT));
     end
     if (valid && !core_rst_n && now_ps() - core_fall_ps > LINK_CLEAR_PS) begin
       fail($sformatf("port %0d: tx_valid high %0d ns into a core reset", PORT, (now_ps() - core_fall_ps) / 1000));
     end
-    if (valid && ready) begin
+    if (valid && ready && edge_seen) begin
       take({sof, eof, data});
     end
     ready <= next_ready();
+    edge_seen = 1'b1;
   end
 
 endmodule

@@ -213,8 +213,12 @@ module rcu_top_tb;
   endfunction
 
   // CHECKS WHILE IN RESET
+  // The first edge is not judged. From a random start the reset acts only
+  // at that edge, because a reset that is low from time zero never falls.
+  bit core_edge_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && core_edge_seen) begin
       for (int p = 0; p < PORTS; p++) begin
         if (strm_ready[p]) begin
           fail($sformatf("port %0d: strm%0d_ready high %0.3f ns after core_rst_n fell", p, p,
@@ -222,6 +226,7 @@ module rcu_top_tb;
         end
       end
     end
+    core_edge_seen = 1'b1;
   end
 
   // RESETS
