@@ -2,9 +2,40 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTERS AS WRITTEN
+# Arrays become flops first, keep stops equal flops from merging, -keepdc
+# keeps a flop with a constant input and no reset, and no FSM is recoded.
+# signoff's RTL comparison pairs registers by name, and cannot pair one that
+# synthesis folded into a read port, widened, merged or recoded.
+memory_collect
+memory_map
+setattr -set keep 1 t:*dff*
+
 # COARSE
-synth -flatten -top $::env(DESIGN_NAME) -run :fine
-synth -top $::env(DESIGN_NAME) -run fine:check -noabc
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+# FINE
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+hierarchy -check
+check
 
 # CLOCK GATES
 # clockgate leaves SE open, so each gate that it adds is put on scan_en here.
@@ -23,7 +54,8 @@ delete t:\$print
 # REGISTER NAMES
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -keepdc
+setattr -unset keep t:*DFF*
 
 # FLOPS
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
