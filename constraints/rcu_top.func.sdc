@@ -45,13 +45,22 @@ set_input_delay {*}$core_outside -min 40 $stream_inputs
 set_output_delay {*}$core_outside -max 500 [get_ports strm*_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports strm*_ready]
 
+# The flow sees each partition as a timing model, whose port_clk registers
+# lie RCU_PARTITION_PORT_PS (the view's insertion, without derate) behind its
+# pin, while the mean arrival falls on the pin itself. The flow therefore
+# moves these budgets by that insertion. Flat timing reads the registers
+# and needs no shift.
+set link_shift 0
+if {[info exists ::env(RCU_PARTITION_PORT_PS)] && $::env(RCU_PARTITION_PORT_PS) ne ""} {
+  set link_shift [expr {round(1.05 * $::env(RCU_PARTITION_PORT_PS))}]
+}
 foreach port {0 1 2 3} {
   set link_outputs [get_ports "port${port}_tx_data\[*\] port${port}_tx_valid port${port}_tx_sof port${port}_tx_eof"]
   set link_outside [at_mean_arrival port${port}_clk]
-  set_output_delay {*}$link_outside -max 720 $link_outputs
-  set_output_delay {*}$link_outside -min 0 $link_outputs
-  set_input_delay {*}$link_outside -max 640 [get_ports port${port}_tx_ready]
-  set_input_delay {*}$link_outside -min 0 [get_ports port${port}_tx_ready]
+  set_output_delay {*}$link_outside -max [expr {720 - $link_shift}] $link_outputs
+  set_output_delay {*}$link_outside -min [expr {0 - $link_shift}] $link_outputs
+  set_input_delay {*}$link_outside -max [expr {640 + $link_shift}] [get_ports port${port}_tx_ready]
+  set_input_delay {*}$link_outside -min [expr {0 + $link_shift}] [get_ports port${port}_tx_ready]
 }
 
 set ring_outside [at_mean_arrival ring_clk]

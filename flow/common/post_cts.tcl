@@ -24,7 +24,11 @@ detailed_placement
 sta::clear_sta
 read_sdc $::env(RCU_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+set repair_args {}
+if {[info exists ::env(RCU_MAX_BUFFER_PERCENT)]} {
+  lappend repair_args -max_buffer_percent $::env(RCU_MAX_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 global_connect

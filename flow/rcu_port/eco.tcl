@@ -41,8 +41,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 854 [format "eco before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   set placed [dict create]
@@ -87,7 +87,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   }
 
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  utl::info FLW 857 [format "eco after: setup %.1f ps, hold %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  utl::info FLW 857 [format "eco after: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   set changed 1
 }
 

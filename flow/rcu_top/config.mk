@@ -45,6 +45,13 @@ TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS = $(TOP_MACRO_LIBS) $(RCU_PORT_LIB)
 
+# The partition's mean core_clk insertion, from its slow view, sets where
+# the top's own registers are clocked.
+ifneq ($(strip $(RCU_PORT_LIB)),)
+export RCU_PARTITION_CORE_PS := $(shell python3 flow/rcu_top/partition_latency.py $(RCU_PORT_LIB) core_clk)
+export RCU_PARTITION_PORT_PS := $(shell python3 flow/rcu_top/partition_latency.py $(RCU_PORT_LIB) port_clk)
+endif
+
 # LIBRARIES
 export CORNER = WC
 export CORNERS = slow fast
@@ -97,6 +104,10 @@ export PRE_CTS_TCL = flow/rcu_top/trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/rcu_top/tree.tcl
 export HOLD_SLACK_MARGIN = 15
+# The top's trees spread over about 250 ps (gated branches are not balanced
+# below the taps), and hold repair after them needs more buffers than the
+# resizer's default share of 20% of the instances.
+export RCU_MAX_BUFFER_PERCENT = 60
 
 # ELECTRICAL
 # Slew and load are repaired 10% inside the Liberty limits, since routed

@@ -181,6 +181,12 @@ proc place_near {name x y} {
 set ::plan(partition_pin_ps) 260
 set ::plan(set_gate_ps) 280
 set ::plan(sink_ps) 540
+# The top's registers and SRAMs meet the partitions' registers, which lie
+# the partition's own insertion behind its pin. The view's arcs carry no
+# derate, so the late 5% is added here.
+if {[info exists ::env(RCU_PARTITION_CORE_PS)] && $::env(RCU_PARTITION_CORE_PS) ne ""} {
+  set ::plan(sink_ps) [expr {round($::plan(partition_pin_ps) + 1.05 * $::env(RCU_PARTITION_CORE_PS))}]
+}
 set ::plan(trunk_master) BUFx12f_ASAP7_75t_L
 set ::plan(pad_master) BUFx4_ASAP7_75t_L
 set ::plan(tree_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

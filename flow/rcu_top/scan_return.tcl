@@ -50,10 +50,11 @@ foreach chain {0 1 2 3 4 5 6 7} {
     incr index -1
     set net [$source getNet]
     set name scan_return_${chain}_$index
-    insert_buffer -buffer_cell $repeater -net [$net getName] \
-      -buffer_name $name -net_name ${name}_net
-    place_near $name {*}$point
-    [$block findInst $name] setDoNotTouch 1
+    set created [insert_buffer -buffer_cell $repeater -net [$net getName] \
+      -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst [get_full_name $created]]
+    place_near [$inst getName] {*}$point
+    $inst setDoNotTouch 1
   }
   utl::info FLW 61 "scan return $chain: [llength $points] repeaters"
 }

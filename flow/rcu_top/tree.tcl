@@ -240,7 +240,7 @@ set_propagated_clock [get_clocks port*_clk]
 foreach index {0 1 2 3} {
   set port_pin [[$block findInst u_port${index}] findITerm port_clk]
   set port_net [$port_pin getNet]
-  set core_arrival [plan_clock_arrival [get_pins u_port${index}/core_clk]]
+  set core_arrival [expr {round([plan_clock_arrival [get_pins u_port${index}/core_clk]])}]
   plan_pad_net [$port_net getName] [get_pins u_port${index}/port_clk] $core_arrival [driver_location $port_net]
 }
 
