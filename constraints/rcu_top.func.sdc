@@ -45,11 +45,12 @@ set_input_delay {*}$core_outside -min 40 $stream_inputs
 set_output_delay {*}$core_outside -max 500 [get_ports strm*_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports strm*_ready]
 
-# The flow sees each partition as a timing model, whose port_clk registers
-# lie RCU_PARTITION_PORT_PS (the view's insertion, without derate) behind its
-# pin, while the mean arrival falls on the pin itself. The flow therefore
-# moves these budgets by that insertion. Flat timing reads the registers
-# and needs no shift.
+# Every port clock register lies inside a partition. Where the partition is
+# a timing model, the mean arrival finds no register and falls back to the
+# clock edge, though the registers sit RCU_PARTITION_PORT_PS (the view's
+# insertion, without derate) behind the partition pin. The place-and-route
+# flow sets that variable and moves these budgets by it; flat timing reads
+# the registers and needs no shift.
 set link_shift 0
 if {[info exists ::env(RCU_PARTITION_PORT_PS)] && $::env(RCU_PARTITION_PORT_PS) ne ""} {
   set link_shift [expr {round(1.05 * $::env(RCU_PARTITION_PORT_PS))}]

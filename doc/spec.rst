@@ -787,6 +787,32 @@ made on the partition of commit 944f7e7 (13,757 um2 of cells, 157.68 um
 square) and a top of 706 x 288 um; the outlines above apply from the frozen
 RTL on.
 
+Clock trees as built
+--------------------
+
+The partition's core_clk tree is built by the tree builder with balanced
+levels and SLVT buffers. Its registers sit behind the engine gate and about
+250 inferred gates, so they arrive at about 590 ps from the pin at SS,
+against the 240 to 320 ps of the plan. The port_clk tree has some 60
+registers. In scan shift both pins carry scan_clk, so the flow pads the
+port_clk tree at its port until its mean arrival meets the core_clk mean.
+The two clocks are asynchronous in functional mode, and each port budget
+counts from its own clock's mean, so the padding costs no functional slack.
+
+At the top the trunk still brings core_clk to each partition pin at about
+250 ps. The top's own registers and SRAM pins then have to meet the
+partitions' registers, not the plan's 490 to 590 ps, so their target is the
+partition pin plus the insertion that the partition's view gives, with the
+late derate (about 800 ps). Each port clock pin is padded to the arrival of
+the same partition's core_clk pin, for scan shift as in the partition. The
+flat insertion is therefore about 800 ps against the plan's cap of 590 ps,
+which stays open until the partition's tree is planned below the engine
+gate.
+
+With the synthesis of commit 6059417 (every RTL register kept), the
+partition's cells take about 15,500 um2 after the scan swap, 59% of the same
+162.0 um core.
+
 RTL freeze
 ----------
 

@@ -26,7 +26,7 @@ rcu_port-check:
 # report. The script finds what it changes, so it can run again.
 .PHONY: rcu_port-final
 rcu_port-final:
-	$(call orfs,rcu_port) $(call results,rcu_port)/5_route.odb
+	$(call orfs,rcu_port) $(call results,rcu_port)/5_route.odb $(call results,rcu_port)/5_route.sdc
 	$(call orfs,rcu_port) run RUN_SCRIPT=flow/rcu_port/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
 	$(call orfs,rcu_port) finish
