@@ -84,3 +84,61 @@ Global route
    [INFO RSZ-0032] Inserted 206 hold buffers.
    global route report_tns   tns max 0.00
    global route report_worst_slack   worst slack max 1.58
+
+Detailed route
+--------------
+
+``rcu_port-final`` at 10 threads. The router converged in 2 h 02 min with a
+peak of 38.4 GB::
+
+  [INFO DRT-0199]   Number of violations = 24.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+Fill followed and wrote ``5_route.odb``. The timing ECO stage then stopped
+at once, because the make target had built ``5_route.odb`` without
+``5_route.sdc``, which the stage reads (fixed in commit eeca312). So this run
+has no ECO, no final database, GDS or timing views, and no signoff run yet.
+
+Top on these views
+------------------
+
+The top was built from synthesis on views written from this partition's
+tree database (``PARTITION_VIEWS_TREE=1``, commit 3ab5eff), 4 threads:
+
+- Placement with the scan return repeaters (16 to 18 BUFx8 a chain round
+  the partitions): the chain ends still miss the functional 625 ps budget,
+  since the partition's output leaves about 930 ps after its pin and the
+  repeated return takes about 840 ps (``scan_out[4]`` at -640 ps with the
+  mean arrival).
+- Tree: partition pins at 251 to 253 ps, set gates at 281 ps, the top's own
+  trees padded to 801 ps (the partition pin plus the view's insertion with
+  derate) and spread over 686 to 935 ps; port clock pins padded to 252 ps.
+  Hold repair found 7,991 endpoints and needed 13,396 buffers, over the
+  resizer's default share, which ``RCU_MAX_BUFFER_PERCENT`` now lifts.
+- Global route: 0 overflow after two rounds of extra iterations (35 min),
+  hold met after 1,177 more buffers, setup misses on 25 endpoints: the
+  reset-to-ring-output path (-6,889 ps, listed), the chain ends, and the
+  lockup latch between the top's chains and the first partition
+  (``scan_lockup_hop0_5`` to ``u_port0``, -909 ps in functional mode), which
+  is clocked from a set tree padded to about 800 ps and launches on the
+  falling edge.
+- Detailed route at 6 threads had not converged after 2 h (25 GB) and was
+  stopped.
+
+Not measured in this run: signoff on either level, own checks, clock reports
+on routed databases.
+
+Found on the way, for the next rebuild:
+
+- The top's signoff and flow time the partitions as Liberty models. All
+  port clock registers sit inside them, so the port clocks' mean arrival
+  falls back to the clock edge, and the partition's padded port_clk
+  insertion (about 600 ps) plus the top's 252 ps count against the tx
+  budgets (``tx_ready`` hold by about 600 ps). Padding the port_clk tree
+  therefore suits the partition's own scan mode but not the top. The fix
+  planned is to leave the port_clk tree short and repair scan-mode hold on
+  the few port-to-core synchronizer inputs and the tx outputs instead.
+- Both levels take the synthesis of commit 6059417 (``runs/rtl_compare.rst``)
+  at the next rebuild.
