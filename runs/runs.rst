@@ -136,6 +136,33 @@ estimates.
      - 0
      - \-
      - 772,095 um of wire
+   * - `rtl_compare`_
+     - rcu_port
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - signoff rtl passes; 116,769 cells, 14,834 um2
+   * - `port_frozen`_
+     - rcu_port
+     - detailed route (frozen RTL, flow e495ce9)
+     - +1.58 at global route
+     - 0
+     - met after 8,648 and 206 hold buffers
+     - 0
+     - 0 routing violations
+     - 164.16 um square
+   * - `port_frozen`_ (top part)
+     - rcu_top
+     - global route on the partition's tree views
+     - -6,889 (reset to ring output); chain ends and first lockup up to -909
+     - -14,922
+     - met after 13,396 and 1,177 hold buffers
+     - 0
+     - detailed route not converged in 2 h
+     - 731.92 x 294.48 um
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -150,3 +177,5 @@ estimates.
 .. _top_place_views: top_place_views.rst
 .. _top_cts_trunk: top_cts_trunk.rst
 .. _top_grt: top_grt.rst
+.. _rtl_compare: rtl_compare.rst
+.. _port_frozen: port_frozen.rst

@@ -16,12 +16,13 @@ conformance section).
 ![Routed partition, M2 to M6](runs/rcu_port_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 8a572b6. The
-physical runs so far were made on the RTL of commit 944f7e7, before the last
-rate-buffer change. The partition is routed to GDS with 0 routing
-violations and its timing views written; signoff's timing, layout, decks and
-logic groups ran on it. The top reaches global routing on interim partition
-views. The top on the partition's abstract, its GDS and the whole sign-off
-runs of both levels on the frozen RTL are still open.
+picture shows the partition of commit 944f7e7, routed to GDS. On the frozen
+RTL the partition is now routed in detail with 0 violations
+(`runs/port_frozen.rst`, flow of commit e495ce9), but its ECO, final
+database, GDS, views and signoff run are still to come; the top reaches
+global routing on that partition's tree views, and its detailed route did not
+converge in 2 h. Synthesis changed after those runs (commit 6059417, every
+RTL register kept, `runs/rtl_compare.rst`), so both levels are rebuilt next.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ parasitics or interim partition views.
 |---|---|---|---|
 | re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload); case `hibpp` 795.7 over its two-line window | bench, commit 8a572b6, `runs/hibpp_rate.rst` |
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
-| partition cells | about 30,000 (estimate) | 113,420 (frozen RTL); 103,013 in the physical runs | synthesis, commits 8a572b6 and 944f7e7 |
+| partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
 | top cells | about 15,000 (estimate) | 22,685 | `runs/port_place_ci.rst` |
 | partition setup, core_clk | 0 at sign-off | -7.3 ps at SS (1 endpoint), signoff timing on the routed partition; +58.1 ps placed | `runs/port_route.rst`, commit b819c87 flow on 944f7e7 RTL |
 | partition hold at SS and FF | 0 | -20.4 ps at FF (14 endpoints) in func; scan mode up to -470.6 ps across the two clock trees | same |
@@ -68,7 +69,9 @@ Open (each stands in `signoff/pending` with its figure):
 
 - Case `hibpp` reads 795.7 Mpixel/s over its two-line window, although both
   decoders end a line every 192 cycles.
-- Coverage and mutants: signoff runs neither while a bench run fails.
+- Coverage and mutants: signoff runs neither while a bench run fails. On a
+  scratch copy with the hibpp check reporting (commit 37ed09a): 99.62% of
+  lines, 99.20% of branches, mutants 28 of 30 and 18 of 20.
 - Partition size over the size check, and the top outline at 2.49:1.
 - YCbCr sources (`convert_rgb` = 0) are refused, not coded.
 - Clock trees over their insertion and skew limits at both levels; idle
@@ -76,8 +79,11 @@ Open (each stands in `signoff/pending` with its figure):
 - The routed partition's sign-off misses: func setup -7.3 ps and hold
   -20.4 ps, scan-mode hold across the two clock trees, port-register skew,
   14 pins over the slew limit, scan_out without port buffers.
-- The top on the partition's abstract, its routing and GDS, the whole
-  sign-off runs of both levels on the frozen RTL, and flat timing.
+- The partition's ECO, GDS and views on the frozen RTL; the top's detailed
+  route and GDS; the whole sign-off runs of both levels, and flat timing.
+- The padded port_clk tree suits the partition's scan mode but moves the
+  top's tx budgets (`runs/port_frozen.rst`); the top's chain ends and the
+  first lockup miss functional timing.
 
 ## Use
 
