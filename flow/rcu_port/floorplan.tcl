@@ -43,3 +43,22 @@ $gate setOrient [$top_row getOrient]
 $gate setLocation $gate_x $row_y
 $gate setPlacementStatus FIRM
 utl::info FLW 812 "[$gate getName] fixed at ([expr {double($gate_x) / $dbu}], [expr {double($row_y) / $dbu}])"
+
+# LINK CROSSING REGION
+# The link crossing belongs at the south edge beside port_clk and the tx
+# pins. With every RTL register kept, the placer drew it up to 32% of the
+# height, so its cells are held to the south 28% of the core.
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block link_cdc]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$core xMin] + round(0.15 * [$core dx])}] [$core yMin] \
+  [expr {[$core xMin] + round(0.85 * [$core dx])}] [expr {[$core yMin] + round(0.28 * [$core dy])}]
+set group [odb::dbGroup_create $region link_cdc]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_link_cdc.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 813 "link crossing region: $members cells"
