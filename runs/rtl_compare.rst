@@ -62,3 +62,18 @@ The physical runs of ``runs/port_frozen.rst`` and the top runs of this stage
 started from the synthesis of commit e495ce9, before the change, so their
 ``rtl`` check still fails; both levels take the new synthesis at their next
 rebuild.
+
+Placement with the new synthesis
+--------------------------------
+
+The CI run of the partition through global placement (clean clone of commit
+eeca312) placed the new netlist legally (``check_place`` func and scan, 0
+failures), but the floorplan check refused the link crossing, whose centre
+had moved to 0.32 of the height against the south quarter::
+
+  FAIL u_link_cdc.* has its centre at (0.58, 0.32), the target is x 0.25 0.75 and y 0.00 0.25
+
+The partition floorplan now holds the crossing's 631 cells in an inclusive
+region over the south 28% of the core (commit 14e1616). Global placement of
+the same clone with that change gave a centre at 0.23 of the height and
+``check_floorplan: 0 failures``. The margin to the target is small.
