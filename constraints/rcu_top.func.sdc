@@ -45,23 +45,16 @@ set_input_delay {*}$core_outside -min 40 $stream_inputs
 set_output_delay {*}$core_outside -max 500 [get_ports strm*_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports strm*_ready]
 
-# Every port clock register lies inside a partition. Where the partition is
-# a timing model, the mean arrival finds no register and falls back to the
-# clock edge, though the registers sit RCU_PARTITION_PORT_PS (the view's
-# insertion, without derate) behind the partition pin. The place-and-route
-# flow sets that variable and moves these budgets by it; flat timing reads
-# the registers and needs no shift.
-set link_shift 0
-if {[info exists ::env(RCU_PARTITION_PORT_PS)] && $::env(RCU_PARTITION_PORT_PS) ne ""} {
-  set link_shift [expr {round(1.05 * $::env(RCU_PARTITION_PORT_PS))}]
-}
+# Every port clock register lies inside a partition, so where the partition
+# is a timing model the mean arrival falls back to the clock edge, and the
+# partition's short port_clk insertion counts against these budgets.
 foreach port {0 1 2 3} {
   set link_outputs [get_ports "port${port}_tx_data\[*\] port${port}_tx_valid port${port}_tx_sof port${port}_tx_eof"]
   set link_outside [at_mean_arrival port${port}_clk]
-  set_output_delay {*}$link_outside -max [expr {720 - $link_shift}] $link_outputs
-  set_output_delay {*}$link_outside -min [expr {0 - $link_shift}] $link_outputs
-  set_input_delay {*}$link_outside -max [expr {640 + $link_shift}] [get_ports port${port}_tx_ready]
-  set_input_delay {*}$link_outside -min [expr {0 + $link_shift}] [get_ports port${port}_tx_ready]
+  set_output_delay {*}$link_outside -max 720 $link_outputs
+  set_output_delay {*}$link_outside -min 0 $link_outputs
+  set_input_delay {*}$link_outside -max 640 [get_ports port${port}_tx_ready]
+  set_input_delay {*}$link_outside -min 0 [get_ports port${port}_tx_ready]
 }
 
 set ring_outside [at_mean_arrival ring_clk]

@@ -6,8 +6,11 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # MODE
 # Scan shift: every clock mux passes scan_clk, and the functional clock pins are idle.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift is on for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the mode times shift and capture together.
+# Held at 1 it would leave the gated registers untimed: every clock gate
+# takes scan_en on its SE pin, and with SE constant the timer takes the
+# gate's unconditional CLK to GCLK arc as the default of its two conditional
+# falling arcs and disables it, so no rising edge passes the gate.
 # The tester holds every reset released through shift, since a reset would
 # clear the chains; functional mode keeps them free.
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n port*_rst_n}]
@@ -26,7 +29,7 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-set tester_inputs [get_ports {strm*_data[*] strm*_valid strm*_sof strm*_eof strm*_sos strm*_eos port*_tx_ready ring_in_* scan_in[*]}]
+set tester_inputs [get_ports {strm*_data[*] strm*_valid strm*_sof strm*_eof strm*_sos strm*_eos port*_tx_ready ring_in_* scan_in[*] scan_en}]
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 5000 $tester_inputs
 set_input_delay {*}$scan_outside -min 0 $tester_inputs

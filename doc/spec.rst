@@ -794,18 +794,27 @@ The partition's core_clk tree is built by the tree builder with balanced
 levels and SLVT buffers. Its registers sit behind the engine gate and about
 250 inferred gates, so they arrive at about 590 ps from the pin at SS,
 against the 240 to 320 ps of the plan. The port_clk tree has some 60
-registers. In scan shift both pins carry scan_clk, so the flow pads the
-port_clk tree at its port until its mean arrival meets the core_clk mean.
-The two clocks are asynchronous in functional mode, and each port budget
-counts from its own clock's mean, so the padding costs no functional slack.
+registers and stays short: the top's tx budgets count from the port clock
+pin, so every picosecond of port_clk insertion is spent from them (an
+earlier build padded the tree to the core_clk mean for scan shift, which
+cost the top about 600 ps of its 832 ps tx budget). In scan shift both pins
+carry scan_clk, and the partition's scan constraints take the port_clk pin
+that much later than the core_clk pin: scan_clk gets a source latency at
+the port_clk pin equal to the difference of the two trees' mean arrivals,
+measured on the built tree at each corner. The top delivers it (below).
+Hold in scan shift is repaired under the scan constraints after the tree
+and again on the routed database.
 
 At the top the trunk still brings core_clk to each partition pin at about
 250 ps. The top's own registers and SRAM pins then have to meet the
 partitions' registers, not the plan's 490 to 590 ps, so their target is the
 partition pin plus the insertion that the partition's view gives, with the
-late derate (about 800 ps). Each port clock pin is padded to the arrival of
-the same partition's core_clk pin, for scan shift as in the partition. The
-flat insertion is therefore about 800 ps against the plan's cap of 590 ps,
+late derate (about 800 ps). Each port clock mux keeps its functional input
+short. Its scan input is split from the scan_clk tree and padded until the
+partition's port_clk pin arrives after its core_clk pin by the difference
+of the two insertions that the partition's view gives (with the late
+derate), which is the latency that the partition's scan constraints assume.
+The flat insertion is therefore about 800 ps against the plan's cap of 590 ps,
 which stays open until the partition's tree is planned below the engine
 gate.
 
@@ -824,8 +833,16 @@ as a patch under ``eco/``.
 Modes
 -----
 
-``func`` has ``scan_mode`` and ``scan_en`` at 0. ``scan`` has both at 1, with
-scan_clk alone. Every flop is a scan flop except synchronizer first stages.
+``func`` has ``scan_mode`` and ``scan_en`` at 0. ``scan`` has ``scan_mode``
+at 1 and ``scan_en`` free, with scan_clk alone, so that it times shift and
+capture together. Holding ``scan_en`` at 1 would leave the gated registers
+untimed: the kit's clock gate has two conditional falling CLK to GCLK arcs
+and one unconditional arc, and with SE constant the timer takes the
+unconditional arc for the default and disables it, so no rising edge passes
+the gate. Every flop is a scan flop except synchronizer first stages.
 Every clock gate's test enable is on ``scan_en``. Each level has 8 chains; at
-the top external chain ``i`` passes the top's chain ``i`` and then chain ``i``
-of ``u_port0`` to ``u_port3``.
+the top external chain ``i`` passes the top's chain ``i``, then chain ``i``
+of ``u_port0`` to ``u_port3``, and ends in one more scan flop,
+``scan_end_i``, on the top's register clock, so that the 900 um return from
+the east partition gets a whole core_clk period in functional mode and the
+``scan_out`` pin only that flop's launch.

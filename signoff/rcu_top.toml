@@ -65,7 +65,7 @@ reason = "the port resets enter the partitions directly and are synchronized ins
 [[crossing]]
 scheme = "static"
 from = ["scan_mode", "scan_en"]
-reason = "held by case analysis in each mode and changed only between modes"
+reason = "scan_mode is held by case analysis in each mode and changed only between modes; scan_en is held at 0 in functional mode and is a tester input on scan_clk's budget in scan mode"
 
 [[crossing]]
 scheme = "synchroniser"

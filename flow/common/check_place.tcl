@@ -21,16 +21,11 @@ foreach line [split $sdc_log \n] {
   }
 }
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
-# scan mode every gated register is unclocked here. signoff's early run times
-# them, and judges that mode's endpoints in CI.
+# Functional mode holds scan_en at 0 and scan mode leaves it free; a clock
+# gate passes both edges either way, so every register is clocked in each.
 estimate_parasitics -placement
 utl::redirectStringBegin
-if {$::env(CHECK_MODE) eq "scan"} {
-  check_setup -verbose -no_output_delay -loops -generated_clocks
-} else {
-  check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks
-}
+check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks
 set setup_log [utl::redirectStringEnd]
 foreach line [split $setup_log \n] {
   if {[string trim $line] ne ""} {

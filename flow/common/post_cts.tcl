@@ -19,9 +19,42 @@ if {[info exists ::env(RCU_SCAN_RESTITCH)] && $::env(RCU_SCAN_RESTITCH) eq "1"} 
 }
 detailed_placement
 
+# SCAN-MODE HOLD
+# In scan shift one clock reaches every register through trees of different
+# length, so paths between them (the link synchronizers' first stages, the
+# chain hops between the trees, outputs launched from the short tree) can
+# miss hold in that mode alone. RCU_SCAN_HOLD_REPAIR repairs hold under the
+# scan constraints first; the functional repair that follows keeps the
+# buffers unless a functional path needs the time.
+# The port-budget helper refuses a second input delay with a reference pin
+# on a port; clearing the timer removes every delay, so its record of them
+# is cleared with it.
+proc clear_constraints {} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+}
+if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
+  clear_constraints
+  read_sdc $::env(RCU_SCAN_SDC)
+  estimate_parasitics -placement
+  utl::info FLW 861 [format "scan hold before repair: %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  set scan_args [list -hold -verbose]
+  if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+    lappend scan_args -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  if {[info exists ::env(RCU_MAX_BUFFER_PERCENT)]} {
+    lappend scan_args -max_buffer_percent $::env(RCU_MAX_BUFFER_PERCENT)
+  }
+  repair_timing {*}$scan_args
+  utl::info FLW 862 [format "scan hold after repair: %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  detailed_placement
+}
+
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again on the built tree before timing repair.
-sta::clear_sta
+clear_constraints
 read_sdc $::env(RCU_SDC)
 estimate_parasitics -placement
 set repair_args {}
@@ -30,5 +63,15 @@ if {[info exists ::env(RCU_MAX_BUFFER_PERCENT)]} {
 }
 repair_timing_helper {*}$repair_args
 detailed_placement
+if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
+  set func_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  clear_constraints
+  read_sdc $::env(RCU_SCAN_SDC)
+  estimate_parasitics -placement
+  utl::info FLW 863 [format "after functional repair: func setup %.1f ps, scan hold %.1f ps" $func_setup [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  clear_constraints
+  read_sdc $::env(RCU_SDC)
+  estimate_parasitics -placement
+}
 check_placement -verbose
 global_connect

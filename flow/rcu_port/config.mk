@@ -61,9 +61,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
-# Scan shift puts one clock on both pins: the port_clk tree is padded to the
-# core_clk tree's mean, and the chains are stitched again by leaf buffer.
-export RCU_CLOCK_PAD = core_clk port_clk port_clk
+# Scan shift puts one clock on both pins. The port_clk tree stays short,
+# since the top's tx budgets count from the port clock pin and a padded tree
+# would spend them; hold in scan shift is repaired under the scan
+# constraints instead. The chains are stitched again by leaf buffer.
+export RCU_SCAN_HOLD_REPAIR = 1
 export RCU_SCAN_RESTITCH = 1
 export HOLD_SLACK_MARGIN = 15
 

@@ -34,17 +34,32 @@ utl::info FLW 852 "eco: $renamed orphaned scan output nets renamed"
 # TIMING
 # Routed wires differ from the estimates that repair saw, so the last setup
 # and hold misses are repaired on the extracted database. Only new and
-# resized cells may move, and only their nets are routed again.
+# resized cells may move, and only their nets are routed again. With
+# RCU_SCAN_HOLD_REPAIR, hold is first repaired under the scan constraints,
+# then setup and hold under the functional ones.
 set changed [expr {$renamed > 0}]
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-utl::info FLW 854 [format "eco before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+
+proc eco_read_sdc {sdc} {
+  sta::clear_sta
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_pass {label setup_margin hold_margin hold_only} {
+  set block [ord::get_db_block]
+  set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::info FLW 854 [format "eco %s before: setup %.1f ps, hold %.1f ps" $label $setup_before $hold_before]
+  if {!(($setup_before < $setup_margin && !$hold_only) || $hold_before < $hold_margin)} {
+    return 0
+  }
   set placed [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -53,7 +68,11 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     }
   }
   global_route -start_incremental
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  if {$hold_only} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  } else {
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  }
   detailed_placement
 
   set touched {}
@@ -79,7 +98,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 855 "eco: [dict size $touched] nets to route again"
+  utl::info FLW 855 "eco $label: [dict size $touched] nets to route again"
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
   if {![design_is_routed]} {
@@ -87,8 +106,26 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
   }
 
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  utl::info FLW 857 [format "eco after: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  utl::info FLW 857 [format "eco %s after: setup %.1f ps, hold %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  return 1
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
+  eco_read_sdc $::env(RCU_SCAN_SDC)
+  if {[eco_pass scan $setup_margin $hold_margin 1]} {
+    set changed 1
+  }
+}
+eco_read_sdc $::env(RCU_SDC)
+if {[eco_pass func $setup_margin $hold_margin 0]} {
   set changed 1
+}
+if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
+  eco_read_sdc $::env(RCU_SCAN_SDC)
+  utl::info FLW 858 [format "eco scan after the functional pass: hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
 # The database is written only when it changed, so that the stages after

@@ -47,18 +47,34 @@ utl::info FLW 812 "[$gate getName] fixed at ([expr {double($gate_x) / $dbu}], [e
 # LINK CROSSING REGION
 # The link crossing belongs at the south edge beside port_clk and the tx
 # pins. With every RTL register kept, the placer drew it up to 32% of the
-# height, so its cells are held to the south 28% of the core.
+# height, so its cells are held to a region at the middle of the south
+# edge. Detailed placement keeps every other cell out of a region, so the
+# region is sized to the crossing alone: 40% of the core wide, and tall
+# enough for its cells at 40% density, in whole rows.
 set core [$block getCoreArea]
-set region [odb::dbRegion_create $block link_cdc]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {[$core xMin] + round(0.15 * [$core dx])}] [$core yMin] \
-  [expr {[$core xMin] + round(0.85 * [$core dx])}] [expr {[$core yMin] + round(0.28 * [$core dy])}]
-set group [odb::dbGroup_create $region link_cdc]
-set members 0
+set members {}
+set member_area 0.0
 foreach inst [$block getInsts] {
   if {[string match u_link_cdc.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
+    lappend members $inst
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-utl::info FLW 813 "link crossing region: $members cells"
+if {[llength $members] == 0} {
+  utl::error FLW 814 "link crossing region: no u_link_cdc cells"
+}
+set region_width [expr {round(0.40 * [$core dx])}]
+set row_height [[$top_row getSite] getHeight]
+set region_rows [expr {int(ceil($member_area / 0.40 / $region_width / $row_height))}]
+set region_x [expr {[$core xMin] + round(0.30 * [$core dx])}]
+set region [odb::dbRegion_create $block link_cdc]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $region_x [$core yMin] [expr {$region_x + $region_width}] \
+  [expr {[$core yMin] + $region_rows * $row_height}]
+set group [odb::dbGroup_create $region link_cdc]
+foreach inst $members {
+  $group addInst $inst
+}
+utl::info FLW 813 [format "link crossing region: %d cells, %.1f um2, %d rows" [llength $members] \
+  [expr {$member_area / $dbu / $dbu}] $region_rows]

@@ -108,6 +108,9 @@ export HOLD_SLACK_MARGIN = 15
 # below the taps), and hold repair after them needs more buffers than the
 # resizer's default share of 20% of the instances.
 export RCU_MAX_BUFFER_PERCENT = 60
+# Hold in scan shift is repaired under the scan constraints before the
+# functional repair.
+export RCU_SCAN_HOLD_REPAIR = 1
 
 # ELECTRICAL
 # Slew and load are repaired 10% inside the Liberty limits, since routed

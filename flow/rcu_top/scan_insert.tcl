@@ -2,6 +2,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set partitions {u_port0 u_port1 u_port2 u_port3}
+set end_master [$db findMaster SDFHx2_ASAP7_75t_R]
+set end_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 
 # Net on a pin of an instance, by instance and pin name.
 proc pin_net {block inst pin} {
@@ -43,7 +45,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     utl::error FLW 22 "top chain $chain has no flop at its end"
   }
   set hop_in $top_end
-  set hop_clock [[$launcher findITerm CLK] getNet]
+  set top_clock [[$launcher findITerm CLK] getNet]
+  set hop_clock $top_clock
 
   foreach partition $partitions index {0 1 2 3} {
     set latch [odb::dbInst_create $block $lockup_master "scan_lockup_hop${index}_$chain"]
@@ -56,6 +59,24 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set hop_clock [pin_net $block $partition core_clk]
   }
 
-  $scan_out connect $hop_in
-  utl::info FLW 23 "scan chain $chain runs on through [llength $partitions] partitions"
+  # CHAIN END
+  # The east partition's chain end returns about 900 um round the partitions
+  # to the west pins, longer than the functional budget of half a core_clk
+  # period at scan_out leaves. A scan flop on the top's register clock takes
+  # the chain end first, so the return gets a whole period and the pin only
+  # the flop's launch. Its D and SI take the same net, so it retimes the
+  # chain end in both modes, and a buffer drives the pin.
+  set end_flop [odb::dbInst_create $block $end_master "scan_end_$chain"]
+  [$end_flop findITerm SI] connect $hop_in
+  [$end_flop findITerm D] connect $hop_in
+  [$end_flop findITerm SE] connect $scan_en
+  [$end_flop findITerm CLK] connect $top_clock
+  set end_q [odb::dbNet_create $block "scan_end_q_$chain"]
+  [$end_flop findITerm QN] connect $end_q
+  set end_buffer [odb::dbInst_create $block $end_buffer_master "scan_end_buf_$chain"]
+  [$end_buffer findITerm A] connect $end_q
+  set end_net [odb::dbNet_create $block "scan_end_out_$chain"]
+  [$end_buffer findITerm Y] connect $end_net
+  $scan_out connect $end_net
+  utl::info FLW 23 "scan chain $chain runs on through [llength $partitions] partitions to flop scan_end_$chain"
 }

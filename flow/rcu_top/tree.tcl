@@ -233,16 +233,43 @@ foreach head $heads {
 }
 
 # PORT CLOCK PINS
-# In scan shift both clock pins of a partition carry scan_clk, and the
-# partition's own trees are balanced from its pins. Each port clock's pin is
-# therefore padded to the arrival at the same partition's core_clk pin.
-set_propagated_clock [get_clocks port*_clk]
-foreach index {0 1 2 3} {
-  set port_pin [[$block findInst u_port${index}] findITerm port_clk]
-  set port_net [$port_pin getNet]
-  set core_arrival [expr {round([plan_clock_arrival [get_pins u_port${index}/core_clk]])}]
-  plan_pad_net [$port_net getName] [get_pins u_port${index}/port_clk] $core_arrival [driver_location $port_net]
+# In functional mode each port clock pin stays on its short path, since the
+# tx budgets count from the port clock pin. In scan shift both clock pins of
+# a partition carry scan_clk, and the partition's scan constraints take its
+# port_clk pin later than its core_clk pin by the difference of its two
+# trees' insertion. The scan branch into each port clock mux is therefore
+# split off and padded until the port_clk pin arrives that much after the
+# same partition's core_clk pin. Arrivals are read under the scan
+# constraints, which the timing repair below replaces.
+set scan_offset [expr {1.05 * ($::env(RCU_PARTITION_CORE_PS) - $::env(RCU_PARTITION_PORT_PS))}]
+sta::clear_sta
+if {[info exists ::clock_arrival::referenced]} {
+  set ::clock_arrival::referenced {}
 }
+read_sdc $::env(RCU_SCAN_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach index {0 1 2 3} {
+  set mux u_port${index}_clock_mux.u_mux
+  set branch_name scan_branch_port$index
+  insert_buffer -buffer_cell $::plan(pad_master) -load_pins [get_pins $mux/B1] \
+    -location [driver_location [[[$block findInst $mux] findITerm Y] getNet]] \
+    -buffer_name $branch_name -net_name $branch_name
+  set branch_net [[[$block findInst $mux] findITerm B1] getNet]
+  set core_arrival [plan_clock_arrival [get_pins u_port${index}/core_clk]]
+  set target [expr {round($core_arrival + $scan_offset)}]
+  plan_pad_net [$branch_net getName] [get_pins u_port${index}/port_clk] $target \
+    [driver_location $branch_net]
+}
+sta::clear_sta
+if {[info exists ::clock_arrival::referenced]} {
+  set ::clock_arrival::referenced {}
+}
+read_sdc $::env(RCU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
 # TIMING REPAIR
 source flow/common/post_cts.tcl
