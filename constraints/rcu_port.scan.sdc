@@ -79,26 +79,29 @@ proc scan_port_tree_sinks {port} {
   }
   return $sinks
 }
-proc scan_port_mean {pins} {
-  set sum 0.0
-  set count 0
+# Mean rising arrival of each pin list's registers at each loaded corner, in
+# seconds, midway between early and late, from the port-budget helper's
+# per-corner arrivals.
+proc scan_port_means {pins} {
+  set sums {}
   foreach pin $pins {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]
-        || abs($early) > 1e12 || abs($late) > 1e12} {
-      error "scan_clk: [get_full_name $pin] has no arrival"
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found scan_clk]} {
+      error "scan_clk: [get_full_name $pin] has no rising scan_clk arrival"
     }
-    set sum [expr {$sum + ($early + $late) / 2.0}]
-    incr count
+    dict for {corner time} [dict get $found scan_clk] {
+      dict lappend sums $corner $time
+    }
   }
-  if {$count == 0} {
+  if {[dict size $sums] == 0} {
     error "scan_clk: no registers to take a mean arrival from"
   }
-  return [expr {$sum / $count}]
+  return [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks scan_clk]
+  # Arrivals are read from the timing graph, so it is brought up to date.
+  sta::worst_slack_cmd max
   set port_sinks [scan_port_tree_sinks port_clk]
   set port_names {}
   foreach pin $port_sinks {
@@ -110,10 +113,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       lappend core_sinks $pin
     }
   }
-  set port_branch [expr {max(0.0, [scan_port_mean $core_sinks] - [scan_port_mean $port_sinks])}]
-  puts [format "scan_clk: %d core_clk and %d port_clk registers, port_clk pin latency %.1f" \
-    [llength $core_sinks] [llength $port_sinks] $port_branch]
-  set_clock_latency -source -clock [get_clocks scan_clk] $port_branch [get_ports port_clk]
+  set core_means [scan_port_means $core_sinks]
+  set port_means [scan_port_means $port_sinks]
+  set offsets {}
+  dict for {corner core_mean} $core_means {
+    set offset [sta::time_sta_ui [expr {max(0.0, $core_mean - [dict get $port_means $corner])}]]
+    lappend offsets $offset
+    puts [format "scan_clk: corner %s, %d core_clk and %d port_clk registers, port_clk pin latency %.1f" \
+      $corner [llength $core_sinks] [llength $port_sinks] $offset]
+  }
+  # With one corner loaded the latency is that corner's. With several, as in
+  # the flow's sessions, the smallest is taken for early paths and the
+  # largest for late ones, which is pessimistic on both sides.
+  set_clock_latency -source -early -clock [get_clocks scan_clk] [tcl::mathfunc::min {*}$offsets] [get_ports port_clk]
+  set_clock_latency -source -late -clock [get_clocks scan_clk] [tcl::mathfunc::max {*}$offsets] [get_ports port_clk]
 }
 
 # PORTS
