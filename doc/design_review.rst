@@ -79,7 +79,11 @@ made yet.
        flow counts gates that are not.
      - ``make check-scan_shift`` on the routed partition and on the placed
        top with four partitions: every chain flushes; with every SE tied low
-       all 8 chains fail. The routed top is not run yet
+       all 8 chains fail. The routed top is not run yet. The gates' SE on
+       ``scan_en`` also meant that scan-mode timing with ``scan_en`` held at
+       1 saw no rising edge through any gate (the timer disables the gate's
+       unconditional arc as a default once a conditional arc holds), so the
+       scan constraints now leave ``scan_en`` free (``runs/port_rebuild.rst``)
    * - R8
      - Clock budget rows left up to 130 ps of flat skew.
      - medium

@@ -799,9 +799,12 @@ pin, so every picosecond of port_clk insertion is spent from them (an
 earlier build padded the tree to the core_clk mean for scan shift, which
 cost the top about 600 ps of its 832 ps tx budget). In scan shift both pins
 carry scan_clk, and the partition's scan constraints take the port_clk pin
-that much later than the core_clk pin: scan_clk gets a source latency at
-the port_clk pin equal to the difference of the two trees' mean arrivals,
-measured on the built tree at each corner. The top delivers it (below).
+that much later than the core_clk pin: the port_clk pin's copy of scan_clk
+is a clock of its own, ``scan_port_clk``, with the same waveform, timed
+together with scan_clk and given a source latency equal to the difference
+of the two trees' mean arrivals, measured on the built tree at each corner
+(the timer sets a source latency only on a whole clock). The top delivers
+that latency (below).
 Hold in scan shift is repaired under the scan constraints after the tree
 and again on the routed database.
 

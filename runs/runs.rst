@@ -163,6 +163,24 @@ estimates.
      - 0
      - detailed route not converged in 2 h
      - 731.92 x 294.48 um
+   * - `port_rebuild`_
+     - rcu_port
+     - detailed route (synthesis 6059417, flow 5c6722a and 5331b35), not converged when recorded
+     - +61.3 placed, +16.1 after the tree, 0 at global route
+     - 0
+     - scan +12.5, func met, after 8,462 and 33 hold buffers; 256 more at global route
+     - 0
+     - detailed route: 47,975, 6,654, 5,128, 490, 264 violations after the first five passes
+     - 164.16 um square, 123,734 cells after global route
+   * - `port_rebuild`_ (top part)
+     - rcu_top
+     - placement; tree stage stopped during repair
+     - -6,938 (reset to ring output), -253 (first lockup), ideal clocks
+     - -11,256
+     - scan -1,480.8 before repair, 17,979 buffers
+     - \-
+     - \-
+     - 731.92 x 294.48 um
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -179,3 +197,4 @@ estimates.
 .. _top_grt: top_grt.rst
 .. _rtl_compare: rtl_compare.rst
 .. _port_frozen: port_frozen.rst
+.. _port_rebuild: port_rebuild.rst

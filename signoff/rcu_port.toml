@@ -1,6 +1,13 @@
 include = "signoff/rcu_port.limits.toml"
 design = "designs/rcu_port.json"
 
+# In scan mode the port_clk pin carries scan_clk late by the top's padded
+# branch, which the constraints give as a clock of its own, scan_port_clk,
+# with scan_clk's waveform and the same limits. The two are one tester clock
+# and are timed together.
+related_clocks = [["scan_clk", "scan_port_clk"]]
+
+
 [files]
 synth = "build/rcu_port/results/asap7/rcu_port/base/1_2_yosys.v"
 odb = "build/rcu_port/results/asap7/rcu_port/base/6_final.odb"
@@ -26,6 +33,12 @@ sdc = ["constraints/rcu_port.scan.sdc"]
 # Port budgets: every partition port is registered at its edge, and the top
 # takes 60% of the period. The link follows the top's budget plus its south
 # strip (one port buffer and about 8 um of wire, 40 ps).
+[[timing.clock]]
+name = ["scan_port_clk"]
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 [[timing.port]]
 name = ["strm_*", "lb_*", "rb_*", "pool_*", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*"]
 modes = ["func"]

@@ -232,13 +232,13 @@ proc plan_clock_arrival {pins} {
 # Pad buffers inserted one by one at the head of a net until the arrival
 # given by a command prefix (called with the sink pins) comes within half
 # a buffer of the target. Returns the count.
-proc plan_pad_net {net_name sink_pins target location {measure plan_clock_arrival}} {
+proc plan_pad_net {net_name sink_pins target location {measure plan_clock_arrival} {limit 24}} {
   set pads 0
   set step 30.0
   while {1} {
     estimate_parasitics -placement
     set arrival [{*}$measure $sink_pins]
-    if {$arrival + $step / 2 >= $target || $pads >= 24} {
+    if {$arrival + $step / 2 >= $target || $pads >= $limit} {
       break
     }
     incr pads

@@ -260,7 +260,7 @@ foreach index {0 1 2 3} {
   set core_arrival [plan_clock_arrival [get_pins u_port${index}/core_clk]]
   set target [expr {round($core_arrival + $scan_offset)}]
   plan_pad_net [$branch_net getName] [get_pins u_port${index}/port_clk] $target \
-    [driver_location $branch_net]
+    [driver_location $branch_net] plan_clock_arrival 64
 }
 sta::clear_sta
 if {[info exists ::clock_arrival::referenced]} {
