@@ -131,3 +131,23 @@ The stage was stopped during functional repair, because the partition's
 detailed route beside it had reached 41 GB of the machine's 47 GB. Not
 measured on the top in this run: the tree's end state, global route, tx
 budgets on the short port_clk trees, the chain-end flops' timing.
+
+Detailed route
+--------------
+
+At 12 threads, from 17:30 (peak 41.5 GB of the machine's 47 GB, so nothing
+else of size could run beside it). Violations after each pass::
+
+  47975, 6654, 5128, 490, 264, 177, 128, 30, 8, 2, 2
+
+After three hours the router was still working on the last two violations
+in its eleventh pass, with single passes of 2 to 7 minutes, when this record
+was closed. The run ends with the session, so it leaves no routed database:
+no ECO, fill, GDS, views or signoff run come from it. The earlier routed
+partition on the old synthesis (``runs/port_frozen.rst``) reached 0 after
+seven passes; this one has 9% more cells (123,734 after global route) on
+the same outline and 8,462 scan-mode hold buffers that the old scan
+constraints never asked for.
+
+For the next run: the router's pass limit bounds the time, and the two
+violations' places are in its report only once it stops.
