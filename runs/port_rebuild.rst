@@ -140,14 +140,21 @@ else of size could run beside it). Violations after each pass::
 
   47975, 6654, 5128, 490, 264, 177, 128, 30, 8, 2, 2
 
-After three hours the router was still working on the last two violations
-in its eleventh pass, with single passes of 2 to 7 minutes, when this record
-was closed. The run ends with the session, so it leaves no routed database:
-no ECO, fill, GDS, views or signoff run come from it. The earlier routed
-partition on the old synthesis (``runs/port_frozen.rst``) reached 0 after
-seven passes; this one has 9% more cells (123,734 after global route) on
-the same outline and 8,462 scan-mode hold buffers that the old scan
-constraints never asked for.
+After three hours the router was still on the last two violations in its
+eleventh pass when the first form of this record was written; the twelfth
+pass cleared them::
 
-For the next run: the router's pass limit bounds the time, and the two
-violations' places are in its report only once it stops.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  Elapsed time: 3:12:21[h:]min:sec. ... Peak memory: 42519336KB.
+
+Fill followed and wrote ``5_route.odb`` and ``5_route.sdc``. The routed
+database has had no ECO, final report, GDS, views or signoff run yet. The
+earlier routed partition on the old synthesis (``runs/port_frozen.rst``)
+reached 0 after seven passes in 2 h; this one has 9% more cells (123,734
+after global route) on the same outline and 8,462 scan-mode hold buffers
+that the old scan constraints never asked for.
+
+Next: the scripted ECO (scan hold, then functional setup and hold, on the
+extracted database), the final report, GDS, the views one corner a
+session, and a whole signoff run.

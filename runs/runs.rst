@@ -165,12 +165,12 @@ estimates.
      - 731.92 x 294.48 um
    * - `port_rebuild`_
      - rcu_port
-     - detailed route (synthesis 6059417, flow 5c6722a and 5331b35), stopped at 2 violations
+     - detailed route and fill (synthesis 6059417, flow 5c6722a and 5331b35)
      - +61.3 placed, +16.1 after the tree, 0 at global route
      - 0
      - scan +12.5, func met, after 8,462 and 33 hold buffers; 256 more at global route
      - 0
-     - detailed route: 47,975 after the first pass, 2 after the tenth and eleventh; not finished in the session
+     - detailed route: 47,975 after the first pass, 0 after the twelfth (3 h 12 min)
      - 164.16 um square, 123,734 cells after global route
    * - `port_rebuild`_ (top part)
      - rcu_top
