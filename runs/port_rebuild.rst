@@ -158,3 +158,21 @@ that the old scan constraints never asked for.
 Next: the scripted ECO (scan hold, then functional setup and hold, on the
 extracted database), the final report, GDS, the views one corner a
 session, and a whole signoff run.
+
+Final report without the ECO
+----------------------------
+
+``make rcu_port-do-finish`` on the filled database, before any ECO, gives
+the flow's own report on extracted parasitics (functional constraints, slow
+and fast corners in one session)::
+
+  finish report_tns   tns max 0.00
+  finish report_wns   wns max 0.00
+  finish report_worst_slack   worst slack max 22.39
+  finish__timing__hold__ws -0.306061
+  finish__timing__drv__max_slew 113
+  finish__design__instance__utilization 0.661396
+
+Setup is met with 22.4 ps, hold misses by 0.3 ps, and 113 pins exceed the
+slew limit as the report counts it (the ECO and signoff's electrical check
+judge them next). No GDS, views or signoff run were made in this session.

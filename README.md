@@ -36,7 +36,7 @@ parasitics or interim partition views.
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
 | partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
 | top cells | about 15,000 (estimate) | 22,685 | `runs/port_place_ci.rst` |
-| partition rebuild on synthesis 6059417 | to GDS and sign-off | placed +61.3 ps; after the tree func setup +16.1 ps, scan hold +12.5 ps (8,462 scan and 33 functional hold buffers); global route 0 overflow, WNS 0, TNS 0; detailed route 0 violations after 12 passes (3 h 12 min, 42.5 GB), filled; no ECO, GDS or signoff yet | `runs/port_rebuild.rst`, commits 5c6722a and 5331b35 |
+| partition rebuild on synthesis 6059417 | to GDS and sign-off | placed +61.3 ps; after the tree func setup +16.1 ps, scan hold +12.5 ps (8,462 scan and 33 functional hold buffers); global route 0 overflow, WNS 0, TNS 0; detailed route 0 violations after 12 passes (3 h 12 min, 42.5 GB), filled; final report before any ECO: setup +22.4 ps, TNS 0, hold -0.3 ps, 113 slew violations, 66.1% utilization; no GDS or signoff yet | `runs/port_rebuild.rst`, commits 5c6722a and 5331b35 |
 | partition setup, core_clk | 0 at sign-off | -7.3 ps at SS (1 endpoint), signoff timing on the routed partition; +58.1 ps placed | `runs/port_route.rst`, commit b819c87 flow on 944f7e7 RTL |
 | partition hold at SS and FF | 0 | -20.4 ps at FF (14 endpoints) in func; scan mode up to -470.6 ps across the two clock trees | same |
 | partition routing, DRC, LVS | 0 | 0 overflow, 0 routing violations; signoff routing, drc and lvs pass | same |
