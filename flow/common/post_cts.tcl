@@ -29,11 +29,15 @@ detailed_placement
 # The port-budget helper refuses a second input delay with a reference pin
 # on a port; clearing the timer removes every delay, so its record of them
 # is cleared with it.
+# Clearing the timer also drops the parasitics, and the scan constraints
+# measure the tree's arrivals as they are read, so the estimate is made
+# again before any constraints are read.
 proc clear_constraints {} {
   sta::clear_sta
   if {[info exists ::clock_arrival::referenced]} {
     set ::clock_arrival::referenced {}
   }
+  estimate_parasitics -placement
 }
 if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
   clear_constraints

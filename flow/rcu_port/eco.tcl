@@ -43,11 +43,15 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# Clearing the timer also drops the parasitics, and the scan constraints
+# measure the tree's arrivals as they are read, so the extraction is done
+# again first.
 proc eco_read_sdc {sdc} {
   sta::clear_sta
   if {[info exists ::clock_arrival::referenced]} {
     set ::clock_arrival::referenced {}
   }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
@@ -67,6 +71,9 @@ proc eco_pass {label setup_margin hold_margin hold_only} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # The filled database has no free site, so the filler cells come out
+  # first and go back once the new cells are placed and routed.
+  remove_fillers
   global_route -start_incremental
   if {$hold_only} {
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -104,6 +111,8 @@ proc eco_pass {label setup_margin hold_margin hold_only} {
   if {![design_is_routed]} {
     utl::error FLW 856 "eco: nets are left unrouted"
   }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   utl::info FLW 857 [format "eco %s after: setup %.1f ps, hold %.1f ps" $label \
