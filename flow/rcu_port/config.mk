@@ -78,3 +78,4 @@ export CAP_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = flow/rcu_port/grt.tcl
