@@ -94,3 +94,12 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The same holds from core_clk into the ring side.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# SCAN HOPS
+# Each hop's lockup latch drives only the scan_in pin of the next partition,
+# and that pin reaches only the SI pin of the chain's first scan flop. With
+# scan_en at 0 every scan flop takes D, so the hop carries nothing in this
+# mode; the first hop (launched on the falling edge of the top's tree) would
+# otherwise be held to the partition's half-period scan_in budget. The hops
+# are timed in scan mode.
+set_false_path -through [get_pins scan_lockup_hop*/Q]

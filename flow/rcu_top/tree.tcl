@@ -232,40 +232,115 @@ foreach head $heads {
   utl::info FLW 44 [format "tree under %s: %d sinks from %.1f to %.1f ps" [$head getName] [llength $sinks] $earliest $latest]
 }
 
+# SCAN CLOCK BRANCHES
+# scan_clk enters on the west edge and feeds the scan pin of all six clock
+# muxes, up to 700 um away. Each mux gets a line of repeaters of its own,
+# so that no root sees the slew of one long net.
+proc plan_repeat_line {load_pin source_x source_y step prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split [get_full_name $load_pin] /] inst_name pin_name
+  lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found load_x load_y
+  set load_x [expr {double($load_x) / $dbu}]
+  set load_y [expr {double($load_y) / $dbu}]
+
+  # The line runs east from the pin, then north or south to the mux, and
+  # its repeaters are set from the mux end back towards the pin.
+  set horizontal [expr {abs($load_x - $source_x)}]
+  set vertical [expr {abs($load_y - $source_y)}]
+  set length [expr {$horizontal + $vertical}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$length - $index * $step - 2.0}]
+    if {$along > $horizontal} {
+      set x $load_x
+      set y [expr {$load_y + ($source_y - $load_y) * ($length - $along) / $vertical}]
+    } else {
+      set x [expr {$source_x + ($load_x - $source_x) * $along / max($horizontal, 1.0)}]
+      set y $source_y
+    }
+    set name ${prefix}_$index
+    insert_buffer -buffer_cell $::plan(trunk_master) -load_pins $load_pin -location [list $x $y] \
+      -buffer_name $name -net_name $name
+
+    # The tool may number the name it was given, so the new repeater is
+    # found as the driver of the pin just buffered.
+    lassign [split [get_full_name $load_pin] /] inst_name pin_name
+    set repeater ""
+    foreach iterm [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    if {$repeater eq "" || ![string match ${name}* [$repeater getName]]} {
+      utl::error FLW 46 "no repeater $name in front of [get_full_name $load_pin]"
+    }
+    set load_pin [get_pins [$repeater getName]/A]
+  }
+  return $count
+}
+
+sta::clear_sta
+if {[info exists ::clock_arrival::referenced]} {
+  set ::clock_arrival::referenced {}
+}
+estimate_parasitics -placement
+read_sdc $::env(RCU_SCAN_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set scan_pin [$block findBTerm scan_clk]
+set scan_box [$scan_pin getBBox]
+set scan_x [expr {double([$scan_box xCenter]) / $dbu}]
+set scan_y [expr {double([$scan_box yCenter]) / $dbu}]
+set scan_roots {u_core_clock_mux u_ring_clock_mux u_port0_clock_mux u_port1_clock_mux u_port2_clock_mux u_port3_clock_mux}
+foreach root $scan_roots {
+  set count [plan_repeat_line [get_pins $root.u_mux/B1] $scan_x $scan_y 100.0 scan_line_$root]
+  utl::info FLW 45 "scan_clk to $root: $count repeaters"
+}
+estimate_parasitics -placement
+
 # PORT CLOCK PINS
 # In functional mode each port clock pin stays on its short path, since the
 # tx budgets count from the port clock pin. In scan shift both clock pins of
 # a partition carry scan_clk, and the partition's scan constraints take its
 # port_clk pin later than its core_clk pin by the difference of its two
 # trees' insertion. The scan branch into each port clock mux is therefore
-# split off and padded until the port_clk pin arrives that much after the
-# same partition's core_clk pin. Arrivals are read under the scan
-# constraints, which the timing repair below replaces.
+# padded until the port_clk pin arrives that much after the same
+# partition's core_clk pin. Arrivals are read under the scan constraints,
+# which the timing repair below replaces.
 set scan_offset [expr {1.05 * ($::env(RCU_PARTITION_CORE_PS) - $::env(RCU_PARTITION_PORT_PS))}]
-sta::clear_sta
-if {[info exists ::clock_arrival::referenced]} {
-  set ::clock_arrival::referenced {}
-}
-read_sdc $::env(RCU_SCAN_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
 foreach index {0 1 2 3} {
   set mux u_port${index}_clock_mux.u_mux
-  set branch_name scan_branch_port$index
-  insert_buffer -buffer_cell $::plan(pad_master) -load_pins [get_pins $mux/B1] \
-    -location [driver_location [[[$block findInst $mux] findITerm Y] getNet]] \
-    -buffer_name $branch_name -net_name $branch_name
   set branch_net [[[$block findInst $mux] findITerm B1] getNet]
   set core_arrival [plan_clock_arrival [get_pins u_port${index}/core_clk]]
   set target [expr {round($core_arrival + $scan_offset)}]
   plan_pad_net [$branch_net getName] [get_pins u_port${index}/port_clk] $target \
     [driver_location $branch_net] plan_clock_arrival 64
 }
+
+# RING CLOCK IN SHIFT
+# The ring side of the bridge has its own short tree behind the ring clock
+# mux, while the core side lies at the end of the trunk. In shift both take
+# scan_clk, so the ring mux's scan branch is padded until the ring registers
+# arrive with the top's core_clk registers, and the bridge's crossings need
+# no hold buffers in that mode.
+set core_sinks {}
+set core_gate_nets {}
+tree_sinks [$block findNet [$::register_tap getName]] core_sinks core_gate_nets
+set ring_sinks {}
+set ring_gate_nets {}
+tree_sinks [[[$block findInst u_ring_clock_mux.u_mux] findITerm Y] getNet] ring_sinks ring_gate_nets
+set ring_branch [[[$block findInst u_ring_clock_mux.u_mux] findITerm B1] getNet]
+plan_pad_net [$ring_branch getName] $ring_sinks [expr {round([arrival_middle $core_sinks])}] \
+  [driver_location $ring_branch] arrival_middle 64
+
 sta::clear_sta
 if {[info exists ::clock_arrival::referenced]} {
   set ::clock_arrival::referenced {}
 }
+estimate_parasitics -placement
 read_sdc $::env(RCU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
