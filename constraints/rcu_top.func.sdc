@@ -22,6 +22,11 @@ if {!$mode_pins_free} {
   set_case_analysis 0 [get_ports scan_mode]
   # Shift is off in functional mode; the chains' QN to SI arcs stay timed.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The ring and port clock muxes take their scan input from the top's
+  # register tree. With scan_mode free, core_clk would reach the ring and
+  # port trees through it, which functional mode never selects.
+  set_disable_timing -from B1 -to Y [get_cells {u_ring_clock_mux.u_mux u_port*_clock_mux.u_mux}]
 }
 
 # DERATES
@@ -101,5 +106,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # scan_en at 0 every scan flop takes D, so the hop carries nothing in this
 # mode; the first hop (launched on the falling edge of the top's tree) would
 # otherwise be held to the partition's half-period scan_in budget. The hops
-# are timed in scan mode.
-set_false_path -through [get_pins scan_lockup_hop*/Q]
+# are timed in scan mode. The latches exist from scan insertion on, so the
+# synthesized netlist has none.
+set hop_latches [get_pins -quiet scan_lockup_hop*/Q]
+if {[llength $hop_latches] > 0} {
+  set_false_path -through $hop_latches
+}

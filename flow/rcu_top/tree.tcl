@@ -233,9 +233,13 @@ foreach head $heads {
 }
 
 # SCAN CLOCK BRANCHES
-# scan_clk enters on the west edge and feeds the scan pin of all six clock
-# muxes, up to 700 um away. Each mux gets a line of repeaters of its own,
-# so that no root sees the slew of one long net.
+# In shift every register of the top and the partitions takes scan_clk, so
+# the branches must stay balanced at both corners. scan_clk enters on the
+# west edge and reaches the core clock mux through a line of repeaters. The
+# ring and port clock muxes take their scan input from the root of the
+# top's register tree instead, through lines of their own, so that their
+# trees follow the trunk at every corner; a separate chain of pad buffers
+# from the pin tracked it badly (800 ps apart at the fast corner).
 proc plan_repeat_line {load_pin source_x source_y step prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -244,8 +248,8 @@ proc plan_repeat_line {load_pin source_x source_y step prefix} {
   set load_x [expr {double($load_x) / $dbu}]
   set load_y [expr {double($load_y) / $dbu}]
 
-  # The line runs east from the pin, then north or south to the mux, and
-  # its repeaters are set from the mux end back towards the pin.
+  # The line runs east or west from the source, then north or south to the
+  # mux, and its repeaters are set from the mux end back to the source.
   set horizontal [expr {abs($load_x - $source_x)}]
   set vertical [expr {abs($load_y - $source_y)}]
   set length [expr {$horizontal + $vertical}]
@@ -294,10 +298,32 @@ set scan_pin [$block findBTerm scan_clk]
 set scan_box [$scan_pin getBBox]
 set scan_x [expr {double([$scan_box xCenter]) / $dbu}]
 set scan_y [expr {double([$scan_box yCenter]) / $dbu}]
-set scan_roots {u_core_clock_mux u_ring_clock_mux u_port0_clock_mux u_port1_clock_mux u_port2_clock_mux u_port3_clock_mux}
-foreach root $scan_roots {
-  set count [plan_repeat_line [get_pins $root.u_mux/B1] $scan_x $scan_y 100.0 scan_line_$root]
-  utl::info FLW 45 "scan_clk to $root: $count repeaters"
+set count [plan_repeat_line [get_pins u_core_clock_mux.u_mux/B1] $scan_x $scan_y 100.0 scan_line_core]
+utl::info FLW 45 "scan_clk to u_core_clock_mux: $count repeaters"
+
+# The register tree's root is the net below the head's pad buffers.
+set register_root [$block findNet [$::register_tap getName]]
+while {1} {
+  set loads {}
+  foreach iterm [$register_root getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set load_inst [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match *_pad* [$load_inst getName]]} {
+    break
+  }
+  set register_root [[$load_inst findITerm Y] getNet]
+}
+lassign [driver_location $register_root] root_x root_y
+utl::info FLW 47 "scan branches taken from [$register_root getName]"
+foreach root {u_ring_clock_mux u_port0_clock_mux u_port1_clock_mux u_port2_clock_mux u_port3_clock_mux} {
+  set scan_input [[$block findInst $root.u_mux] findITerm B1]
+  $scan_input disconnect
+  $scan_input connect $register_root
+  set count [plan_repeat_line [get_pins $root.u_mux/B1] $root_x $root_y 100.0 scan_line_$root]
+  utl::info FLW 45 "register tree root to $root: $count repeaters"
 }
 estimate_parasitics -placement
 
@@ -322,10 +348,9 @@ foreach index {0 1 2 3} {
 
 # RING CLOCK IN SHIFT
 # The ring side of the bridge has its own short tree behind the ring clock
-# mux, while the core side lies at the end of the trunk. In shift both take
-# scan_clk, so the ring mux's scan branch is padded until the ring registers
-# arrive with the top's core_clk registers, and the bridge's crossings need
-# no hold buffers in that mode.
+# mux, so its branch is padded until the ring registers arrive with the
+# top's core_clk registers, and the bridge's crossings, same-clock paths in
+# shift, need no hold buffers there.
 set core_sinks {}
 set core_gate_nets {}
 tree_sinks [$block findNet [$::register_tap getName]] core_sinks core_gate_nets
