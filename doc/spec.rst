@@ -817,12 +817,13 @@ short. Its scan input is split from the scan_clk tree and padded until the
 partition's port_clk pin arrives after its core_clk pin by the difference
 of the two insertions that the partition's view gives (with the late
 derate), which is the latency that the partition's scan constraints assume.
-scan_clk enters on the west edge and reaches the six clock muxes through a
-line of repeaters each (one every 100 um), since one net of some 2 mm would
-set the slew at every root. The ring clock mux's scan input is padded too,
+scan_clk enters on the west edge and reaches the core clock mux through a
+line of repeaters. The ring and port clock muxes take their scan input from
+the root of the top's register tree, each through a line of repeaters of
+its own, so that in shift their trees follow the trunk at every corner; the
+port branches are then padded to the offset above, and the ring branch
 until the bridge's ring-side registers arrive with the top's core_clk
-registers, so that the bridge's crossings, which are same-clock paths in
-shift, need no hold buffers there.
+registers. The bridge's crossings are same-clock paths in shift.
 The flat insertion is therefore about 800 ps against the plan's cap of 590 ps,
 which stays open until the partition's tree is planned below the engine
 gate.
