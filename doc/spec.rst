@@ -813,7 +813,7 @@ At the top the trunk still brings core_clk to each partition pin at about
 partitions' registers, not the plan's 490 to 590 ps, so their target is the
 partition pin plus the insertion that the partition's view gives, with the
 late derate (about 800 ps). Each port clock mux keeps its functional input
-short. Its scan input is split from the scan_clk tree and padded until the
+short. Its scan branch is padded until the
 partition's port_clk pin arrives after its core_clk pin by the difference
 of the two insertions that the partition's view gives (with the late
 derate), which is the latency that the partition's scan constraints assume.
