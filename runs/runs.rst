@@ -181,6 +181,24 @@ estimates.
      - \-
      - \-
      - 731.92 x 294.48 um
+   * - `port_layers`_
+     - rcu_port
+     - detailed route (flow 1f6d765, synthesis 6059417)
+     - +61.3 placed, +1.0 after the tree, 0 at global route (+3.7 worst)
+     - 0
+     - scan -5.3, func met after the tree, after 9,484 scan and 34 functional hold buffers; 221 more at global route
+     - 0
+     - DRCCOUNT
+     - 164.16 um square, 128,349 cells, 66.4% after global route
+   * - `top_scan_clocks`_
+     - rcu_top
+     - tree stage, three runs (estimate, views from the partition's tree)
+     - func -204.0 (reset to ring bridge), -155.5 (set gate enable), mode pins held
+     - \-
+     - scan -285.0 after repair (stopped early); func met after 409 buffers
+     - \-
+     - \-
+     - 731.92 x 294.48 um
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -198,3 +216,5 @@ estimates.
 .. _rtl_compare: rtl_compare.rst
 .. _port_frozen: port_frozen.rst
 .. _port_rebuild: port_rebuild.rst
+.. _port_layers: port_layers.rst
+.. _top_scan_clocks: top_scan_clocks.rst

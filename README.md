@@ -36,7 +36,7 @@ parasitics or interim partition views.
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
 | partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
 | top cells | about 15,000 (estimate) | 22,685 | `runs/port_place_ci.rst` |
-| partition rebuild on synthesis 6059417 | to GDS and sign-off | placed +61.3 ps; after the tree func setup +16.1 ps, scan hold +12.5 ps (8,462 scan and 33 functional hold buffers); global route 0 overflow, WNS 0, TNS 0; detailed route 0 violations after 12 passes (3 h 12 min, 42.5 GB), filled; final report before any ECO: setup +22.4 ps, TNS 0, hold -0.3 ps, 113 slew violations, 66.1% utilization; no GDS or signoff yet | `runs/port_rebuild.rst`, commits 5c6722a and 5331b35 |
+| partition rebuild on synthesis 6059417 | to GDS and sign-off | from an empty build folder with the flow of commit 1f6d765: placed +61.3 ps; after the tree func setup +1.0 ps, scan hold -5.3 ps (9,484 scan and 34 functional hold buffers, scan latency now read on wired parasitics); global route with M2 and M3 eased: 0 overflow, WNS 0, TNS 0, 128,349 cells; detailed route ROUTE_RESULT | `runs/port_layers.rst`; `runs/port_rebuild.rst` for the build before |
 | partition setup, core_clk | 0 at sign-off | -7.3 ps at SS (1 endpoint), signoff timing on the routed partition; +58.1 ps placed | `runs/port_route.rst`, commit b819c87 flow on 944f7e7 RTL |
 | partition hold at SS and FF | 0 | -20.4 ps at FF (14 endpoints) in func; scan mode up to -470.6 ps across the two clock trees | same |
 | partition routing, DRC, LVS | 0 | 0 overflow, 0 routing violations; signoff routing, drc and lvs pass | same |
@@ -77,17 +77,18 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 - YCbCr sources (`convert_rgb` = 0) are refused, not coded.
 - Clock trees over their insertion and skew limits at both levels; idle
   power at about 31% of full load.
-- The partition rebuilt on the kept-register synthesis (`runs/port_rebuild.rst`)
-  is placed (+61.3 ps), has its tree (func setup +16.1 ps, scan hold +12.5 ps
-  after repair), global route (0 overflow, WNS 0, TNS 0) and detailed route
-  (0 violations after 12 passes, 3 h 12 min) with fill; it has no ECO, GDS,
-  views or whole signoff run yet. The sign-off rows for slack,
-  clocks and electrical still give the last routed partition (RTL 944f7e7).
-- The top on these views: only placement and part of its tree stage. Its
-  scan mode needs the scan_clk net to the clock muxes buffered and the port
-  clock muxes' scan branches padded (the pad bound was too low), and its scan
-  hold needed 17,979 buffers; the first lockup misses functional timing; no
-  detailed route or GDS.
+- The partition rebuilt on the kept-register synthesis (`runs/port_layers.rst`)
+  is placed (+61.3 ps), has its tree (func setup +1.0 ps, scan hold -5.3 ps
+  after repair) and global route (0 overflow, WNS 0, TNS 0); DETAIL_STATE.
+  The sign-off rows for slack, clocks and electrical SIGNOFF_STATE.
+- The top on this partition's tree views (`runs/top_scan_clocks.rst`,
+  estimate): placement and the tree stage. The ring and port clock muxes now
+  take their scan input from the register tree's root, which brought the
+  ring bridge's scan hold from -698.7 to -105.2 ps at the fast corner; scan
+  hold repair still stops early at -285 ps, the top's trees spread from 649
+  to 936 ps, and functional setup misses on the reset path into the ring
+  bridge (-204 ps) and the set gate enables (-155 ps). No global or
+  detailed route, no GDS.
 - Scan-mode timing before commit 5c6722a held `scan_en` at 1, which leaves
   every gated register untimed (the clock gate's unconditional arc is taken
   as a default and disabled); scan-mode figures in records before
