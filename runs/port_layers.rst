@@ -87,8 +87,23 @@ utilization.
 Detailed route
 --------------
 
-At 12 threads from 23:40, peak 42 GB. Violations after each pass, against
+At 12 threads from 23:40, peak 43.1 GB. Violations after each pass, against
 the last build::
 
-  this build:  39961, 5440, 4218
+  this build:  39961, 5440, 4218, 370, 160, 90, 59, 39, 17, 17, 6, 5, 5,
+               2, 2, 2, 2, 2, 2   (still running after 3 h 45 min)
   last build:  47975, 6654, 5128, 490, 264, 177, 128, 30, 8, 2, 2, 0
+
+The eased pin layers lowered every early pass (first pass -17%, fourth
+-24%), and the passes to 17 violations took 2 h 25 min. The last two
+violations then held through six passes of 3 to 12 minutes each, and the
+router was still on them when this record was written, so no routed
+database, fill, final report, GDS, views or signoff run came from this
+build. The two violations were not located: the router writes its report
+only at the end.
+
+Next: a pass limit on detailed route, so that a run ends with its routed
+database and the last violations are repaired by the scripted ECO on it;
+and the scan hold repair of the tree stage looked at again, since its
+9,484 buffers (8% of the cells) make most of the congestion on the pin
+layers.

@@ -183,12 +183,12 @@ estimates.
      - 731.92 x 294.48 um
    * - `port_layers`_
      - rcu_port
-     - detailed route (flow 1f6d765, synthesis 6059417)
+     - detailed route, not finished (flow 1f6d765, synthesis 6059417)
      - +61.3 placed, +1.0 after the tree, 0 at global route (+3.7 worst)
      - 0
      - scan -5.3, func met after the tree, after 9,484 scan and 34 functional hold buffers; 221 more at global route
      - 0
-     - DRCCOUNT
+     - detailed route: 39,961 after the first pass, 2 from the fourteenth to the nineteenth (3 h 45 min)
      - 164.16 um square, 128,349 cells, 66.4% after global route
    * - `top_scan_clocks`_
      - rcu_top

@@ -17,12 +17,13 @@ conformance section).
 
 The design is **not signed off**. The RTL is frozen at commit 8a572b6. The
 picture shows the partition of commit 944f7e7, routed to GDS. On the frozen
-RTL the partition is now routed in detail with 0 violations
-(`runs/port_frozen.rst`, flow of commit e495ce9), but its ECO, final
-database, GDS, views and signoff run are still to come; the top reaches
-global routing on that partition's tree views, and its detailed route did not
-converge in 2 h. Synthesis changed after those runs (commit 6059417, every
-RTL register kept, `runs/rtl_compare.rst`), so both levels are rebuilt next.
+RTL with the kept-register synthesis (commit 6059417) the partition has been
+routed in detail once with 0 violations (`runs/port_rebuild.rst`), but that
+database was lost with its build folder before its ECO, GDS and signoff
+run. The rebuild from an empty folder (`runs/port_layers.rst`, flow of
+commit 1f6d765) reached 2 detailed-route violations and did not finish in
+the session. The top has only placement and tree-stage runs on interim
+partition views (`runs/top_scan_clocks.rst`).
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ parasitics or interim partition views.
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
 | partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
 | top cells | about 15,000 (estimate) | 22,685 | `runs/port_place_ci.rst` |
-| partition rebuild on synthesis 6059417 | to GDS and sign-off | from an empty build folder with the flow of commit 1f6d765: placed +61.3 ps; after the tree func setup +1.0 ps, scan hold -5.3 ps (9,484 scan and 34 functional hold buffers, scan latency now read on wired parasitics); global route with M2 and M3 eased: 0 overflow, WNS 0, TNS 0, 128,349 cells; detailed route ROUTE_RESULT | `runs/port_layers.rst`; `runs/port_rebuild.rst` for the build before |
+| partition rebuild on synthesis 6059417 | to GDS and sign-off | from an empty build folder with the flow of commit 1f6d765: placed +61.3 ps; after the tree func setup +1.0 ps, scan hold -5.3 ps (9,484 scan and 34 functional hold buffers, scan latency now read on wired parasitics); global route with M2 and M3 eased: 0 overflow, WNS 0, TNS 0, 128,349 cells; detailed route from 39,961 violations after the first pass to 2 after the fourteenth, held there through six more passes and not finished in the session; no GDS or signoff yet | `runs/port_layers.rst`; `runs/port_rebuild.rst` for the build before |
 | partition setup, core_clk | 0 at sign-off | -7.3 ps at SS (1 endpoint), signoff timing on the routed partition; +58.1 ps placed | `runs/port_route.rst`, commit b819c87 flow on 944f7e7 RTL |
 | partition hold at SS and FF | 0 | -20.4 ps at FF (14 endpoints) in func; scan mode up to -470.6 ps across the two clock trees | same |
 | partition routing, DRC, LVS | 0 | 0 overflow, 0 routing violations; signoff routing, drc and lvs pass | same |
@@ -79,8 +80,11 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   power at about 31% of full load.
 - The partition rebuilt on the kept-register synthesis (`runs/port_layers.rst`)
   is placed (+61.3 ps), has its tree (func setup +1.0 ps, scan hold -5.3 ps
-  after repair) and global route (0 overflow, WNS 0, TNS 0); DETAIL_STATE.
-  The sign-off rows for slack, clocks and electrical SIGNOFF_STATE.
+  after repair) and global route (0 overflow, WNS 0, TNS 0); its detailed route stood at 2
+  violations after 19 passes and did not finish, so it has no ECO, GDS,
+  views or whole signoff run yet.
+  The sign-off rows for slack, clocks and electrical still give the last
+  routed partition (RTL 944f7e7).
 - The top on this partition's tree views (`runs/top_scan_clocks.rst`,
   estimate): placement and the tree stage. The ring and port clock muxes now
   take their scan input from the register tree's root, which brought the
