@@ -84,6 +84,17 @@ set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 # The partitions synchronize their own resets behind these pins.
 set_max_delay 1250 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
+# Asserting core_rst_n clears each partition's core reset synchronizer at
+# once, and the ring node gates its output valid with that reset, so the
+# partition's timing view has an arc from core_rst_n to ring_out_valid. The
+# arc carries only the assertion, which has no phase relation to core_clk,
+# so its timing against a core_clk edge means nothing: the registers that
+# sample it (the next node's input and the ring bridge's return register)
+# are cleared at every edge while the reset is held (at least 200 ns, 160
+# core_clk cycles, against the synchronizer's two stages). The release reaches ring_out_valid only
+# through the synchronizer's clocked stages, which are timed as core_clk
+# paths.
+set_false_path -setup -from [get_ports core_rst_n] -through [get_pins u_port*/ring_out_valid]
 
 # RING BRIDGE CROSSINGS
 # ring_clk and core_clk meet in the bridge's two-flop synchronizers and its

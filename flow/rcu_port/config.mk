@@ -79,3 +79,8 @@ export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = flow/rcu_port/grt.tcl
+# Detailed route stops after its 14th pass (0 to 13), so that a run always
+# ends with a database: on the flow of 1f6d765 pass 13 left 2 violations at
+# 3 h 0 min, and six more passes (45 min) removed none. The scripted ECO
+# routes the remainder.
+export DETAILED_ROUTE_END_ITERATION = 14

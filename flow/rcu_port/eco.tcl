@@ -31,13 +31,13 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 852 "eco: $renamed orphaned scan output nets renamed"
 
-# TIMING
-# Routed wires differ from the estimates that repair saw, so the last setup
-# and hold misses are repaired on the extracted database. Only new and
-# resized cells may move, and only their nets are routed again. With
-# RCU_SCAN_HOLD_REPAIR, hold is first repaired under the scan constraints,
-# then setup and hold under the functional ones.
-set changed [expr {$renamed > 0}]
+# ROUND
+# One incremental round on the routed database: hold under the scan
+# constraints, setup and hold under the functional ones, and the cells next
+# to the detailed router's remaining violations moved clear of them. Unchanged
+# cells are LOCKED around legalization, so that only new, resized and moved
+# cells move, and only their nets and the nets named by the violations are
+# routed again, in one detailed route.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -56,33 +56,138 @@ proc eco_read_sdc {sdc} {
   set_propagated_clock [all_clocks]
 }
 
-proc eco_pass {label setup_margin hold_margin hold_only} {
-  set block [ord::get_db_block]
-  set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-  utl::info FLW 854 [format "eco %s before: setup %.1f ps, hold %.1f ps" $label $setup_before $hold_before]
-  if {!(($setup_before < $setup_margin && !$hold_only) || $hold_before < $hold_margin)} {
+proc eco_slack {} {
+  return [format "setup %.1f ps, hold %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# Repairs under the constraints loaded; returns 1 if it ran.
+proc eco_repair {label setup_margin hold_margin hold_only} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::info FLW 854 "eco $label before: [eco_slack]"
+  if {!(($setup < $setup_margin && !$hold_only) || $hold < $hold_margin)} {
     return 0
   }
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  # The filled database has no free site, so the filler cells come out
-  # first and go back once the new cells are placed and routed.
-  remove_fillers
-  global_route -start_incremental
   if {$hold_only} {
     repair_timing -hold -hold_margin $hold_margin -verbose
   } else {
-    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    # Pin swaps, cloning and buffer removal change connections on cells
+    # that stay in place, whose old wires the round would not find.
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  return 1
+}
+
+# The detailed router's report: each violation is a type line, a line of
+# sources (net:NAME, inst:NAME, obstruction...) and a bbox line. A line of
+# any other form stops the script.
+proc eco_read_markers {file} {
+  set markers {}
+  if {![file exists $file]} {
+    utl::error FLW 859 "eco: no detailed route report $file"
+  }
+  set fh [open $file]
+  set type ""
+  set srcs {}
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set srcs {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> list]} {
+      set srcs [string trim $list]
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $type $srcs $x0 $y0 $x1 $y1 $layer]
+    } elseif {[string trim $line] ne ""} {
+      close $fh
+      utl::error FLW 860 "eco: unparsed line in $file: $line"
+    }
+  }
+  close $fh
+  return $markers
+}
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set scan_repair [expr {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"}]
+set dbu [$block getDbUnitsPerMicron]
+set markers [eco_read_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
+utl::info FLW 861 "eco: [llength $markers] detailed route violations in the routed database"
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+# The filled database has no free site, so the filler cells come out first
+# and go back once the new cells are placed and routed.
+remove_fillers
+global_route -start_incremental
+
+set repaired 0
+if {$scan_repair} {
+  eco_read_sdc $::env(RCU_SCAN_SDC)
+  incr repaired [eco_repair scan $setup_margin $hold_margin 1]
+}
+eco_read_sdc $::env(RCU_SDC)
+incr repaired [eco_repair func $setup_margin $hold_margin 0]
+
+# Violations: the signal nets named are routed again, and a standard cell
+# with a pin on such a net within 0.3 um of the marker is moved 1 um away
+# from it (along the row, away from the marker's centre), to be legalized
+# with the new cells. Supply and clock-tree structures are not moved.
+set reroute [dict create]
+set moved 0
+foreach marker $markers {
+  lassign $marker type srcs x0 y0 x1 y1 layer
+  set mx [expr {($x0 + $x1) / 2.0}]
+  foreach src $srcs {
+    if {![regexp {^net:(.+)$} $src -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set reroute $name $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] ne "LOCKED"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set gap [expr {max(max([$box xMin] / double($dbu) - $x1, $x0 - [$box xMax] / double($dbu)),
+                         max([$box yMin] / double($dbu) - $y1, $y0 - [$box yMax] / double($dbu)))}]
+      if {$gap > 0.3} {
+        continue
+      }
+      set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set dx [expr {$cx >= $mx ? 1.0 : -1.0}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[$box xMin] + int($dx * $dbu)}] [$box yMin]
+      incr moved
+      utl::info FLW 862 [format "eco: %s moved %+.1f um from the %s violation at (%.3f, %.3f) on %s" \
+        [$inst getName] $dx $type $x0 $y0 $layer]
+    }
+  }
+}
+utl::info FLW 863 "eco: $repaired repair passes ran, $moved cells moved, [dict size $reroute] nets named by violations"
+
+set changed [expr {$renamed > 0}]
+if {$repaired > 0 || [llength $markers] > 0} {
+  # Resized cells may grow, so they are legalized too.
+  dict for {name was} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $was 0]} {
+      $inst setPlacementStatus PLACED
+    }
   }
   detailed_placement
-
-  set touched {}
+  set touched $reroute
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name]} {
@@ -105,37 +210,50 @@ proc eco_pass {label setup_margin hold_margin hold_only} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 855 "eco $label: [dict size $touched] nets to route again"
+  utl::info FLW 855 "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # A pin without an access point (DRT-1231) can stop the router on a net
+  # that was not touched: that net's wires are destroyed as well, and the
+  # route runs again, at most three times.
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$drt_args} message]} {
+      break
+    }
+    if {$attempt >= 3 || ![string match {*DRT-1231*} $message]} {
+      utl::error FLW 864 "eco: detailed route stopped: $message"
+    }
+    set found 0
+    foreach token [regexp -all -inline {[^\s'\"]+/[^\s'\"]+} $message] {
+      set iterm [$block findITerm $token]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr found
+      }
+    }
+    if {$found == 0} {
+      utl::error FLW 865 "eco: DRT-1231 names no pin this script can find: $message"
+    }
+    utl::info FLW 866 "eco: DRT-1231, $found more nets destroyed, route attempt [expr {$attempt + 1}]"
+  }
   if {![design_is_routed]} {
     utl::error FLW 856 "eco: nets are left unrouted"
   }
+  set remaining [llength [eco_read_markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]]
+  utl::info FLW 867 "eco: $remaining detailed route violations after the round"
   filler_placement $::env(FILL_CELLS)
   global_connect
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  utl::info FLW 857 [format "eco %s after: setup %.1f ps, hold %.1f ps" $label \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-  return 1
+  set changed 1
+  # The routed database's report now stands for the new wiring.
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
 }
 
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin $::env(ECO_HOLD_MARGIN)
-if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
+if {$scan_repair} {
   eco_read_sdc $::env(RCU_SCAN_SDC)
-  if {[eco_pass scan $setup_margin $hold_margin 1]} {
-    set changed 1
-  }
+  utl::info FLW 857 "eco scan after the round: [eco_slack]"
 }
 eco_read_sdc $::env(RCU_SDC)
-if {[eco_pass func $setup_margin $hold_margin 0]} {
-  set changed 1
-}
-if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
-  eco_read_sdc $::env(RCU_SCAN_SDC)
-  utl::info FLW 858 [format "eco scan after the functional pass: hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
-}
+utl::info FLW 858 "eco func after the round: [eco_slack]"
 
 # The database is written only when it changed, so that the stages after
 # it stay up to date otherwise.

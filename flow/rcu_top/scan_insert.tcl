@@ -4,6 +4,7 @@ set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
 set partitions {u_port0 u_port1 u_port2 u_port3}
 set end_master [$db findMaster SDFHx2_ASAP7_75t_R]
 set end_buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set end_tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
 # Net on a pin of an instance, by instance and pin name.
 proc pin_net {block inst pin} {
@@ -65,11 +66,17 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   # period at scan_out leaves. A scan flop on the top's register clock takes
   # the chain end first, so the return gets a whole period and the pin only
   # the flop's launch. Its D and SI take the same net, so it retimes the
-  # chain end in both modes, and a buffer drives the pin.
+  # chain end in both modes, and a buffer drives the pin. Since D and SI
+  # are one net, the flop's scan enable selects nothing: it is tied low, so
+  # that scan_en (which the tester may switch at the mean clock arrival) is
+  # not held against this flop, clocked at the end of the top's tree.
   set end_flop [odb::dbInst_create $block $end_master "scan_end_$chain"]
   [$end_flop findITerm SI] connect $hop_in
   [$end_flop findITerm D] connect $hop_in
-  [$end_flop findITerm SE] connect $scan_en
+  set end_tie [odb::dbInst_create $block $end_tie_master "scan_end_tie_$chain"]
+  set end_se [odb::dbNet_create $block "scan_end_se_$chain"]
+  [$end_tie findITerm L] connect $end_se
+  [$end_flop findITerm SE] connect $end_se
   [$end_flop findITerm CLK] connect $top_clock
   set end_q [odb::dbNet_create $block "scan_end_q_$chain"]
   [$end_flop findITerm QN] connect $end_q
