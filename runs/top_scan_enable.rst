@@ -113,3 +113,48 @@ What is left
   abstract leaves no horizontal layer (capacity 0). The router detoured them
   in its extra iterations (23 cells left after 15). The ring return needs a
   line round the partitions like the scan return's.
+
+Global route of the second run
+------------------------------
+
+``make rcu_top-do-5_1_grt`` (3 threads, 50 min): 0 overflow after 20 extra
+iterations; M2 16.1%, M3 13.1%, M4 12.4%, M5 5.7%, M6 9.6%, M7 1.2% of the
+derated resources in use; 142,448 um2 with the partitions and macros (67%).
+Read with global-route parasitics and the mode pins held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, estimate
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - func
+     - -152.4 (``scan_end_2/D``)
+     - -2,073.6
+     - -54.5
+   * - scan
+     - -57.3 (``u_port3/scan_en``)
+     - -57.3
+     - -157.1 (set B ``req_wdata[10]/SI``)
+
+Functional setup misses after global route::
+
+  scan_end_2/D, scan_end_7/D, scan_end_0/D, scan_end_6/D   -152.4 .. -121.1  east chain ends, 900 um round the partitions
+  strm0_ready (output)                                     -128.8
+  u_pool.u_set_a.u_set_gate.u_icg/ENA                      -128.5
+  u_pool.u_set_b.gen_engine[1].u_rb_dec.read_done/D        -119.8
+  u_ring_bridge.core_in_valid_q/D                          -113.7  ring return from u_port3, detoured by the router
+
+The chain-end and ring-return misses are the length of the return from the
+east partition (about 900 um in one core_clk period); the set gate enable
+is launched by the core reset synchronizer, clocked at the end of the
+register tree (976 ps) while the gate takes the trunk at 281 ps.
+
+Detailed route of the second run
+--------------------------------
+
+``make rcu_top-do-5_2_route`` (3 threads, default pass limit): the first
+pass ended with 15,014 violations after 47 min at a peak of 14.3 GB. The
+run was stopped there so that the partition's finish, GDS and sign-off had
+the machine; the top has no routed database or GDS yet.

@@ -122,9 +122,28 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-# The filled database has no free site, so the filler cells come out first
-# and go back once the new cells are placed and routed.
-remove_fillers
+# The filled database has no free site, so the fill comes out first and goes
+# back once the new cells are placed and routed. The kit's fill list holds
+# decap cells, which remove_fillers leaves in place (they are not spacers),
+# so every cell of the list is deleted here by its master (none carries a
+# signal).
+set fill_masters [dict create]
+foreach name $::env(FILL_CELLS) {
+  dict set fill_masters $name 1
+}
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        utl::error FLW 868 "eco: fill cell [$inst getName] has a signal on [[$iterm getMTerm] getName]"
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+utl::info FLW 869 "eco: $fill_removed fill cells removed"
 global_route -start_incremental
 
 set repaired 0
