@@ -93,9 +93,3 @@ scheme = "reset"
 from = ["core_rst_n", "port_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released through a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "port_rst_n"]
-modes = ["scan"]
-reason = "in scan mode the tester drives the resets straight to the flops, past the synchronizers"

@@ -53,12 +53,6 @@ reason = "asserted asynchronously and released through rcu_reset_sync in each do
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["scan"]
-reason = "in scan mode rcu_reset_sync passes the pin through, so the tester drives the resets on scan_clk"
-
-[[crossing]]
-scheme = "other"
 from = ["port*_rst_n"]
 reason = "the port resets enter the partitions directly and are synchronized inside, which the partition's own run checks"
 

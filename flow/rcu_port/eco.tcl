@@ -230,7 +230,11 @@ if {$repaired > 0 || [llength $markers] > 0} {
     }
   }
   utl::info FLW 855 "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental
+  # The incremental global route counts the detailed wires already in place
+  # and reported congestion (GRT-0116) round the 189 new and moved cells of
+  # the first round; the detailed router, which works on the real tracks,
+  # takes the few overflowing edges.
+  global_route -end_incremental -allow_congestion
   # A pin without an access point (DRT-1231) can stop the router on a net
   # that was not touched: that net's wires are destroyed as well, and the
   # route runs again, at most three times.
