@@ -199,6 +199,24 @@ estimates.
      - \-
      - \-
      - 731.92 x 294.48 um
+   * - `port_signoff`_
+     - rcu_port
+     - routed, filled, GDS, views; whole signoff run (flow 1f6d765, 14-pass limit)
+     - signoff setup +6.3 (func SS), scan setup +1,369.7
+     - 0
+     - +7.7 (func and scan, FF)
+     - 0
+     - 2 after 14 passes (3 h 34 min); signoff drc passes, routing fails on the 2
+     - 164.16 um square, 107,260 cells (buffers and ties aside), 17,431 um2, 66%
+   * - `top_scan_enable`_
+     - rcu_top
+     - global route; first detailed pass (estimate, views from the partition's tree)
+     - func -152.4 at global route, mode pins held; scan -57.3
+     - func -2,073.6
+     - scan +15.0 after repair with 17,005 buffers, -157.1 at global route; func -54.5
+     - 0 after 20 extra iterations
+     - 15,014 after the first pass (stopped)
+     - 731.92 x 294.48 um, 142,448 um2 with partitions and macros
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -218,3 +236,5 @@ estimates.
 .. _port_rebuild: port_rebuild.rst
 .. _port_layers: port_layers.rst
 .. _top_scan_clocks: top_scan_clocks.rst
+.. _port_signoff: port_signoff.rst
+.. _top_scan_enable: top_scan_enable.rst

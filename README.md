@@ -16,14 +16,14 @@ conformance section).
 ![Routed partition, M2 to M6](runs/rcu_port_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 8a572b6. The
-picture shows the partition of commit 944f7e7, routed to GDS. On the frozen
-RTL with the kept-register synthesis (commit 6059417) the partition has been
-routed in detail once with 0 violations (`runs/port_rebuild.rst`), but that
-database was lost with its build folder before its ECO, GDS and signoff
-run. The rebuild from an empty folder (`runs/port_layers.rst`, flow of
-commit 1f6d765) reached 2 detailed-route violations and did not finish in
-the session. The top has only placement and tree-stage runs on interim
-partition views (`runs/top_scan_clocks.rst`).
+partition on the frozen RTL with the kept-register synthesis (flow of
+commit 1f6d765) is routed, filled and streamed to GDS with its LEF and
+Liberty views, and has had a whole signoff run (`runs/port_signoff.rst`):
+timing, clocks, drc, lvs, ir, power, equivalence and the RTL comparison
+pass; two routing violations, slew, size and the bench's `hibpp` miss stay
+open. The picture shows that GDS. The top has placement, tree, global route
+and one detailed-route pass on interim partition views
+(`runs/top_scan_enable.rst`), and no GDS.
 
 ## Targets and results
 
@@ -37,15 +37,16 @@ parasitics or interim partition views.
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
 | partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
 | top cells | about 15,000 (estimate) | 22,685 | `runs/port_place_ci.rst` |
-| partition rebuild on synthesis 6059417 | to GDS and sign-off | from an empty build folder with the flow of commit 1f6d765: placed +61.3 ps; after the tree func setup +1.0 ps, scan hold -5.3 ps (9,484 scan and 34 functional hold buffers, scan latency now read on wired parasitics); global route with M2 and M3 eased: 0 overflow, WNS 0, TNS 0, 128,349 cells; detailed route from 39,961 violations after the first pass to 2 after the fourteenth, held there through six more passes and not finished in the session; no GDS or signoff yet | `runs/port_layers.rst`; `runs/port_rebuild.rst` for the build before |
-| partition setup, core_clk | 0 at sign-off | -7.3 ps at SS (1 endpoint), signoff timing on the routed partition; +58.1 ps placed | `runs/port_route.rst`, commit b819c87 flow on 944f7e7 RTL |
-| partition hold at SS and FF | 0 | -20.4 ps at FF (14 endpoints) in func; scan mode up to -470.6 ps across the two clock trees | same |
-| partition routing, DRC, LVS | 0 | 0 overflow, 0 routing violations; signoff routing, drc and lvs pass | same |
-| partition core_clk insertion, skew | 320 ps, 80 ps inside the partition | 509 to 652 ps from the source at SS, 142 ps skew (routed, extracted); port registers 95.5 ps from the mean against 62.5 | `runs/port_route.rst` |
+| partition on synthesis 6059417 | to GDS and sign-off | routed (2 detailed-route violations after the 14-pass limit), filled, GDS, LEF and Liberty at three corners; whole signoff run: 15 checks pass, fails routing (the 2), gatesim (the hibpp miss), electrical (slew), size | `runs/port_signoff.rst`, flow 1f6d765 |
+| partition setup at sign-off | 0 | +6.3 ps func at SS; scan +1,369.7 ps | same |
+| partition hold at SS and FF | 0 | +7.7 ps at FF in both modes | same |
+| partition routing, DRC, LVS | 0 | 0 overflow; 2 routing violations (M3 and M4 spacing to the M5 stripes' via stacks); signoff drc and lvs pass | same |
+| partition port-register skew | within 62.5 ps of the mean | 41.8 ps at SS, 0 of 619 over; port_clk 2.3 ps | same |
+| partition power, workload at TT | \- | 16.49 mW (clock 7.90) | same |
 | partition outline | square, 58% | 157.68 um, 58.3% placed, 68% after the tree and repair | `runs/port_route.rst` |
 | top outline | about 2:1, channels at most 12 um | 706 x 288 um (2.45:1) in the runs; 731.9 x 294.5 um (2.49:1) derived for the frozen RTL | `runs/top_place_views.rst`, specification |
 | top core_clk insertion, gate window | 590 ps, 40 ps | 460 to 760 ps, set gates 0.1 ps apart (estimate) | `runs/top_cts_trunk.rst` |
-| static drop per rail | 1.5% per level | 0.19% (rcu_port routed, signoff ir); 0.52% (rcu_top, placement estimate) | `runs/port_route.rst`, `runs/top_place_trial.rst` |
+| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); 0.52% (rcu_top, placement estimate) | `runs/port_signoff.rst`, `runs/top_place_trial.rst` |
 | SLVT share | at most 25% | 6.3% (rcu_port routed), 8.2% (rcu_top placed) | `runs/port_route.rst`, `runs/own_checks.rst` |
 | idle standard-cell power | at most 18% of full load | 31.5% (estimate, placement parasitics) | `make check-power_ratio` |
 | scan shift, every chain | flush through | pass, 8 chains of 2,143 flops at most (routed partition); 8 chains through the top and four partitions (placed) | `runs/port_route.rst`, `runs/own_checks.rst` |
@@ -78,21 +79,18 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 - YCbCr sources (`convert_rgb` = 0) are refused, not coded.
 - Clock trees over their insertion and skew limits at both levels; idle
   power at about 31% of full load.
-- The partition rebuilt on the kept-register synthesis (`runs/port_layers.rst`)
-  is placed (+61.3 ps), has its tree (func setup +1.0 ps, scan hold -5.3 ps
-  after repair) and global route (0 overflow, WNS 0, TNS 0); its detailed route stood at 2
-  violations after 19 passes and did not finish, so it has no ECO, GDS,
-  views or whole signoff run yet.
-  The sign-off rows for slack, clocks and electrical still give the last
-  routed partition (RTL 944f7e7).
-- The top on this partition's tree views (`runs/top_scan_clocks.rst`,
-  estimate): placement and the tree stage. The ring and port clock muxes now
-  take their scan input from the register tree's root, which brought the
-  ring bridge's scan hold from -698.7 to -105.2 ps at the fast corner; scan
-  hold repair still stops early at -285 ps, the top's trees spread from 649
-  to 936 ps, and functional setup misses on the reset path into the ring
-  bridge (-204 ps) and the set gate enables (-155 ps). No global or
-  detailed route, no GDS.
+- The partition (`runs/port_signoff.rst`): two detailed-route violations
+  under the M5 stripes; the scripted ECO that moves the cell at the first
+  and routes both nets again was changed twice after failing (fill decaps
+  left in place, then congestion in the incremental global route) and has
+  not yet completed; 46 pins over the slew limit at SS; size.
+- The top (`runs/top_scan_enable.rst`, estimate on interim views): a line of
+  repeaters now carries `scan_en` to the partitions, and scan hold repair
+  completes (+15.0 ps, but with 17,005 buffers, the cost of trees that
+  spread from 513 to 1,034 ps). At global route: 0 overflow, functional
+  setup -152.4 ps (the east chain ends and the ring return, about 900 um
+  in one period), the set gate enable -128.5 ps, scan hold -157.1 ps. One
+  detailed-route pass (15,014 violations); no GDS or signoff run.
 - Scan-mode timing before commit 5c6722a held `scan_en` at 1, which leaves
   every gated register untimed (the clock gate's unconditional arc is taken
   as a default and disabled); scan-mode figures in records before
