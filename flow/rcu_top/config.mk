@@ -119,7 +119,23 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
 # ROUTING
-# Clock nets between buffers, the trunk among them, route on M6 and M7.
+# Clock nets between buffers, the trunk among them, route on M6 and M7. A
+# try with M4 to M7 left the scan clock lines that cross the partitions
+# (which block M1 to M6) to the port clock muxes reported at zero vertical
+# capacity over the partitions, 1,152 cells over after 15 extra iterations,
+# although M7 is free there; with M6 and M7 they had crossed on M7. The
+# tree's own non-default rules come off before the route (grt.tcl); the
+# trunk keeps its double width and spacing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = flow/rcu_top/grt.tcl
+# At most 10 extra iterations, and a route with overflow left goes on to
+# the detailed router, which works on the real tracks: the extra iterations
+# took up to 5 minutes each on nets that had no way round a partition, and
+# a stage that stops on overflow leaves no database to read.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion
+# The detailed route stops after its 12th pass (0 to 11), so that a run
+# always ends with a database: the first pass of the run before left 15,014
+# violations after 47 minutes at 3 threads, and the remainder goes to an ECO.
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -34,4 +34,5 @@ place_near u_pool.u_set_a.u_set_gate.u_icg [expr {$centre - 3.0}] $gate_y
 place_near u_pool.u_set_b.u_set_gate.u_icg [expr {$centre + 3.0}] $gate_y
 
 source [file join [file dirname [info script]] scan_return.tcl]
+source [file join [file dirname [info script]] ring_return.tcl]
 source [file join [file dirname [info script]] scan_enable.tcl]

@@ -284,6 +284,56 @@ proc plan_repeat_line {load_pin source_x source_y step prefix} {
   return $count
 }
 
+# A line of repeaters along a path of corners, from the source (first
+# corner) to the load pin, with a repeater every step from the load end.
+proc plan_repeat_path {load_pin corners step prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split [get_full_name $load_pin] /] inst_name pin_name
+  lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found load_x load_y
+  set path [list {*}$corners [list [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]]]
+  # Legs from the load back to the source, with their lengths.
+  set legs {}
+  set length 0.0
+  for {set i [expr {[llength $path] - 1}]} {$i > 0} {incr i -1} {
+    lassign [lindex $path $i] x1 y1
+    lassign [lindex $path [expr {$i - 1}]] x0 y0
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x1 $y1 $x0 $y0 $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    # Distance back from the load along the path.
+    set back [expr {min($length, $index * $step + 2.0)}]
+    foreach leg $legs {
+      lassign $leg x1 y1 x0 y0 span
+      if {$back <= $span || $leg eq [lindex $legs end]} {
+        set fraction [expr {$span > 0 ? min(1.0, $back / $span) : 0.0}]
+        set x [expr {$x1 + ($x0 - $x1) * $fraction}]
+        set y [expr {$y1 + ($y0 - $y1) * $fraction}]
+        break
+      }
+      set back [expr {$back - $span}]
+    }
+    set name ${prefix}_$index
+    insert_buffer -buffer_cell $::plan(trunk_master) -load_pins $load_pin -location [list $x $y] \
+      -buffer_name $name -net_name $name
+    lassign [split [get_full_name $load_pin] /] inst_name pin_name
+    set repeater ""
+    foreach iterm [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    if {$repeater eq "" || ![string match ${name}* [$repeater getName]]} {
+      utl::error FLW 46 "no repeater $name in front of [get_full_name $load_pin]"
+    }
+    set load_pin [get_pins [$repeater getName]/A]
+  }
+  return $count
+}
+
 sta::clear_sta
 if {[info exists ::clock_arrival::referenced]} {
   set ::clock_arrival::referenced {}
@@ -318,12 +368,31 @@ while {1} {
 }
 lassign [driver_location $register_root] root_x root_y
 utl::info FLW 47 "scan branches taken from [$register_root getName]"
+# The port clock muxes stand in the south strip under their partitions,
+# which block M1 to M6; the global router found no room for a line straight
+# over a partition (1,152 cells over, 288 under each of the four lines), so
+# each port line runs along the band to the channel nearest its mux, down the
+# channel and along the strip.
+lassign [plan_master_size $::plan(partition_master)] partition_width
 foreach root {u_ring_clock_mux u_port0_clock_mux u_port1_clock_mux u_port2_clock_mux u_port3_clock_mux} {
   set scan_input [[$block findInst $root.u_mux] findITerm B1]
   $scan_input disconnect
   $scan_input connect $register_root
-  set count [plan_repeat_line [get_pins $root.u_mux/B1] $root_x $root_y 100.0 scan_line_$root]
-  utl::info FLW 45 "register tree root to $root: $count repeaters"
+  if {[regexp {^u_port(\d)_clock_mux$} $root -> index]} {
+    lassign [plan_partition_origin $index] origin_x
+    lassign [[[$block findInst $root.u_mux] findITerm Y] getAvgXY] found mux_x mux_y
+    set mux_x [expr {double($mux_x) / $dbu}]
+    set mux_y [expr {double($mux_y) / $dbu}]
+    set west [expr {$origin_x - $::plan(partition_channel) / 2}]
+    set east [expr {$origin_x + $partition_width + $::plan(partition_channel) / 2}]
+    set channel [expr {abs($mux_x - $west) <= abs($mux_x - $east) ? $west : $east}]
+    set count [plan_repeat_path [get_pins $root.u_mux/B1] \
+      [list [list $root_x $root_y] [list $channel $root_y] [list $channel $mux_y]] 100.0 scan_line_$root]
+    utl::info FLW 45 [format "register tree root to %s: %d repeaters, down the channel at %.1f um" $root $count $channel]
+  } else {
+    set count [plan_repeat_line [get_pins $root.u_mux/B1] $root_x $root_y 100.0 scan_line_$root]
+    utl::info FLW 45 "register tree root to $root: $count repeaters"
+  }
 }
 estimate_parasitics -placement
 
