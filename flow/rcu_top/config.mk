@@ -119,13 +119,13 @@ export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
 # ROUTING
-# Clock nets between buffers, the trunk among them, route on M6 and M7. A
-# try with M4 to M7 left the scan clock lines that cross the partitions
-# (which block M1 to M6) to the port clock muxes reported at zero vertical
-# capacity over the partitions, 1,152 cells over after 15 extra iterations,
-# although M7 is free there; with M6 and M7 they had crossed on M7. The
-# tree's own non-default rules come off before the route (grt.tcl); the
-# trunk keeps its double width and spacing.
+# Clock nets between buffers, the trunk among them, route on M6 and M7. The
+# scan clock lines to the port clock muxes in the south strip go down the
+# channels (tree.tcl): drawn straight over the partitions, which block M1 to
+# M6, they held 1,152 overflowed cells through 15 extra iterations whether
+# clock nets had M4 to M7 or M6 and M7. The tree's own non-default rules
+# come off before the route (grt.tcl); the trunk keeps its double width and
+# spacing.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
