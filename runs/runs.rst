@@ -217,6 +217,24 @@ estimates.
      - 0 after 20 extra iterations
      - 15,014 after the first pass (stopped)
      - 731.92 x 294.48 um, 142,448 um2 with partitions and macros
+   * - `port_eco`_
+     - rcu_port
+     - routed ECO on copies of the routed database (not completed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - one detailed pass of the ECO round: 3,407,115 on nets it was not asked to route (42.1 GB); 889 at 30% of a pass that reroutes only the 2 violating nets
+     - \-
+   * - `top_route`_
+     - rcu_top
+     - TOP_STAGE
+     - func -68.9 at global route, mode pins held; scan +302.7
+     - func -826.5
+     - func +14.3 at global route after 1,655 buffers; scan -148.7 (stream inputs); 17,558 scan hold buffers at the tree
+     - 0 (no extra iterations)
+     - TOP_DRC
+     - 731.92 x 294.48 um
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -238,3 +256,5 @@ estimates.
 .. _top_scan_clocks: top_scan_clocks.rst
 .. _port_signoff: port_signoff.rst
 .. _top_scan_enable: top_scan_enable.rst
+.. _port_eco: port_eco.rst
+.. _top_route: top_route.rst

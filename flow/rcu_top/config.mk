@@ -139,3 +139,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # always ends with a database: the first pass of the run before left 15,014
 # violations after 47 minutes at 3 threads, and the remainder goes to an ECO.
 export DETAILED_ROUTE_END_ITERATION = 12
+export PRE_FINAL_REPORT_TCL = flow/rcu_top/supplies.tcl

@@ -24,6 +24,21 @@ foreach net [$block getNets] {
 if {$kept == 0} {
   utl::error FLW 91 "no net carries the trunk's rule clock_trunk"
 }
+# The trunk's rule doubles width and spacing on M6 and M7 only. Doubled on
+# every layer (create_ndr's {*2}), the via stacks from the trunk buffers'
+# pins left 42 of the first routed top's 46 violations, all 'Rect Only' on
+# M4 and M5 on the trunk nets; below M6 the rule now takes the layer's own
+# width and spacing.
+set tech [ord::get_db_tech]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach name {M1 M2 M3 M4 M5} {
+  set layer [$tech findLayer $name]
+  set layer_rule [$trunk_rule getLayerRule $layer]
+  if {$layer_rule ne "NULL"} {
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+}
 utl::info FLW 92 "clock routing rules: $kept trunk nets keep clock_trunk, $dropped tree nets lose their rule"
 
 # CROSSINGS

@@ -74,3 +74,9 @@ rcu_top-clock-report:
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(CORNERS) \
 	  CHECK_ODB=$(CLOCK_ODB) CHECK_SDC=constraints/rcu_top.func.sdc RCU_MODE_PINS_FREE=0 \
 	  'CLOCK_LIMITS=$(CLOCK_LIMITS)' GATE_WINDOW=$(GATE_WINDOW) CORNERS=$(CORNERS)
+
+# The routed top's picture for the run records, from its merged GDS.
+.PHONY: rcu_top-routed-image
+rcu_top-routed-image:
+	IMAGE_GDS=$(call results,rcu_top)/6_final.gds IMAGE_PNG=runs/rcu_top_routed.png \
+	  klayout -b -r flow/rcu_top/routed_image.py

@@ -15,15 +15,23 @@ conformance section).
 
 ![Routed partition, M2 to M6](runs/rcu_port_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 8a572b6. The
-partition on the frozen RTL with the kept-register synthesis (flow of
-commit 1f6d765) is routed, filled and streamed to GDS with its LEF and
-Liberty views, and has had a whole signoff run (`runs/port_signoff.rst`):
-timing, clocks, drc, lvs, ir, power, equivalence and the RTL comparison
-pass; two routing violations, slew, size and the bench's `hibpp` miss stay
-open. The picture shows that GDS. The top has placement, tree, global route
-and one detailed-route pass on interim partition views
-(`runs/top_scan_enable.rst`), and no GDS.
+![Routed top with the four partitions merged, M2 to M7](runs/rcu_top_routed.png)
+
+The design is **not signed off**. The RTL is frozen at commit 8a572b6. Both
+levels are routed and streamed to GDS and have had a whole signoff run:
+
+- The partition (synthesis 6059417, flow of commit 1f6d765,
+  `runs/port_signoff.rst`): timing, clocks, drc, lvs, ir, power,
+  equivalence and the RTL comparison pass; two routing violations, slew on
+  one select net, size and the bench's `hibpp` miss stay open. The routed
+  ECO that would mend them stops on the detailed router
+  (`runs/port_eco.rst`).
+- The top on the partition's views, GDS and LEF (flow of commit 12300c4,
+  `runs/top_route.rst`): lvs, power, placement, structure, grid, sdc,
+  constraints and exceptions pass; setup misses by 143.5 ps at the chain
+  ends from the east partition, scan hold by 94.8 ps at FF, and slew, clock
+  skew and slew, static drop, 46 routing violations, a reset-to-clock-gate
+  crossing and the partitions' rewired scan inputs (equiv, rtl) stay open.
 
 ## Targets and results
 
@@ -43,10 +51,14 @@ parasitics or interim partition views.
 | partition routing, DRC, LVS | 0 | 0 overflow; 2 routing violations (M3 and M4 spacing to the M5 stripes' via stacks); signoff drc and lvs pass | same |
 | partition port-register skew | within 62.5 ps of the mean | 41.8 ps at SS, 0 of 619 over; port_clk 2.3 ps | same |
 | partition power, workload at TT | \- | 16.49 mW (clock 7.90) | same |
+| top on the partition's views | to GDS and sign-off | routed (46 detailed-route violations after the 12-pass limit), filled, GDS with the partitions merged; whole signoff run (see the list above) | `runs/top_route.rst`, flow 12300c4 |
+| top setup at sign-off | 0 | -143.5 ps func at SS (14 endpoints, the east partition's chain ends) | same |
+| top hold at sign-off | 0 | func -7.7 ps at SS, -15.6 ps at FF; scan -94.8 ps at FF (440 endpoints, stream inputs and scan inputs) | same |
+| top port-register skew | within 62.5 ps of the mean | 149 ps at SS | same |
 | partition outline | square, 58% | 157.68 um, 58.3% placed, 68% after the tree and repair | `runs/port_route.rst` |
 | top outline | about 2:1, channels at most 12 um | 706 x 288 um (2.45:1) in the runs; 731.9 x 294.5 um (2.49:1) derived for the frozen RTL | `runs/top_place_views.rst`, specification |
-| top core_clk insertion, gate window | 590 ps, 40 ps | 460 to 760 ps, set gates 0.1 ps apart (estimate) | `runs/top_cts_trunk.rst` |
-| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); 0.52% (rcu_top, placement estimate) | `runs/port_signoff.rst`, `runs/top_place_trial.rst` |
+| top core_clk insertion, gate window | 590 ps, 40 ps | 512.7 to 908.0 ps at the tree stage (estimate); set gates 0.1 ps apart in the trunk run | `runs/top_route.rst`, `runs/top_cts_trunk.rst` |
+| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed 1.52% VDD, 3.06% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route.rst` |
 | SLVT share | at most 25% | 6.3% (rcu_port routed), 8.2% (rcu_top placed) | `runs/port_route.rst`, `runs/own_checks.rst` |
 | idle standard-cell power | at most 18% of full load | 31.5% (estimate, placement parasitics) | `make check-power_ratio` |
 | scan shift, every chain | flush through | pass, 8 chains of 2,143 flops at most (routed partition); 8 chains through the top and four partitions (placed) | `runs/port_route.rst`, `runs/own_checks.rst` |
@@ -79,18 +91,24 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 - YCbCr sources (`convert_rgb` = 0) are refused, not coded.
 - Clock trees over their insertion and skew limits at both levels; idle
   power at about 31% of full load.
-- The partition (`runs/port_signoff.rst`): two detailed-route violations
-  under the M5 stripes; the scripted ECO that moves the cell at the first
-  and routes both nets again was changed twice after failing (fill decaps
-  left in place, then congestion in the incremental global route) and has
-  not yet completed; 46 pins over the slew limit at SS; size.
-- The top (`runs/top_scan_enable.rst`, estimate on interim views): a line of
-  repeaters now carries `scan_en` to the partitions, and scan hold repair
-  completes (+15.0 ps, but with 17,005 buffers, the cost of trees that
-  spread from 513 to 1,034 ps). At global route: 0 overflow, functional
-  setup -152.4 ps (the east chain ends and the ring return, about 900 um
-  in one period), the set gate enable -128.5 ps, scan hold -157.1 ps. One
-  detailed-route pass (15,014 violations); no GDS or signoff run.
+- The partition (`runs/port_signoff.rst`, `runs/port_eco.rst`): two
+  detailed-route violations under the M5 stripes and 46 pins over the slew
+  limit, all loads of one 116-load select net whose slew is the wire's.
+  Both need new wires, and the detailed router, given the routed database
+  back, reports violations on nets it was not asked to route (3.4 million
+  after one pass of the ECO round, at about 42 GB), so the routed ECO
+  (`flow/rcu_port/eco.tcl`) has not completed. Size.
+- The top (`runs/top_route.rst`, whole signoff run on the routed top):
+  setup -143.5 ps at the chain-end flops fed from the east partition, hold
+  -15.6 ps (func, FF) and -94.8 ps (scan, FF, the stream and scan inputs
+  against late-clocked first flops); 186 pins over the slew limit; port
+  skew 149 ps and clock slew on set B's tree; static drop 1.52% and 3.06%
+  at the band's centre; 46 routing violations (42 from the trunk's rule
+  doubled below M6, which the flow no longer does); core_rst_n reaching
+  300 clock gate enables (crossings); the partitions' scan inputs, rewired
+  by scan insertion, reported by equiv and rtl. Scan hold is repaired only
+  at the tree stage, with about 17,500 buffers, the cost of trees that
+  spread from 513 to 908 ps.
 - Scan-mode timing before commit 5c6722a held `scan_en` at 1, which leaves
   every gated register untimed (the clock gate's unconditional arc is taken
   as a default and disabled); scan-mode figures in records before
