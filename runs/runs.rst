@@ -228,12 +228,12 @@ estimates.
      - \-
    * - `top_route`_
      - rcu_top
-     - TOP_STAGE
-     - func -68.9 at global route, mode pins held; scan +302.7
+     - routed (12-pass limit), filled, GDS; whole signoff run (flow 12300c4 and 6fd2fb5)
+     - signoff func -143.5 (SS, 14 endpoints); at global route func -68.9, scan +302.7 (mode pins held)
      - func -826.5
-     - func +14.3 at global route after 1,655 buffers; scan -148.7 (stream inputs); 17,558 scan hold buffers at the tree
+     - signoff func -15.6 (FF), scan -94.8 (FF, 440 endpoints); 17,558 scan hold buffers at the tree, 1,655 at global route
      - 0 (no extra iterations)
-     - TOP_DRC
+     - 46 after 12 passes (41 min); signoff routing fails on them
      - 731.92 x 294.48 um
 
 .. _first_synthesis: first_synthesis.rst

@@ -151,3 +151,56 @@ sign-off run.
 The routed top, M2 to M7 (``make rcu_top-routed-image``):
 
 .. image:: rcu_top_routed.png
+
+Sign-off
+--------
+
+``signoff run signoff/rcu_top.toml --record -j 6`` on copies of the final
+files (``-D results=...``), 68 min (drc alone 4,056 s)::
+
+  SIGNOFF FAIL rcu_top: 15 passed; failed: equiv, rtl, crossings, routing,
+  ir, drc, slack, clocks, electrical, levels; open: bench, coverage,
+  mutants, gatesim
+
+Passed: lock, size, placement, structure, design, parasitics, corners,
+grid, constrained, exceptions, sdc, power, lvs, macros, goals. Misses, each
+with a row in ``signoff/pending``:
+
+- slack: func setup -143.5 ps at SS, ``u_port3/scan_out[5]`` to
+  ``scan_end_5/D`` (14 endpoints, -1.106 ns in all); func hold -7.7 ps at
+  SS (SRAM read data to ``read_word_data``), -1.4 ps at TT, -15.6 ps at FF;
+  scan hold -62.4 / -76.5 / -94.8 ps at SS / TT / FF (153 / 306 / 440
+  endpoints; ``strm0_data[4]`` to ``u_strm0_fanout.gen_stage[0].skid_word[4]``,
+  ``scan_in[0]`` to ``u_pool.pool_grant[0]/SI``).
+- electrical: 186 pins over 0.32 ns at SS (worst ``_18697_/Y`` 0.487 ns);
+  13 clock leaf inputs of set B's tree at TT and FF (0.447 ns).
+- clocks: core_clk port-register skew 149 ps at SS (415 of 572 over), 121
+  at TT, 105 at FF, against 62.5; clock slew at TT 261 ps on 244 pins of
+  set B's tree against 60.
+- ir: 1.52% on VDD, 3.06% on VSS, worst at the clock buffers at the band's
+  centre (368.3, 201.4) um.
+- routing: the 46 of the detailed route.
+- drc (444 of 2,220 windows): 50 markers, all on the trunk's doubled
+  shapes: ``M4.AUX.3`` 6 and ``M5.AUX.3`` 18 (may not bend), ``M4.W.3``
+  10, ``M5.W.3`` 5 and ``M6.W.3`` 11 (width an even multiple of the
+  minimum across the preferred direction). The M6 markers stay with the
+  rule doubled on M6 and M7 only.
+- crossings: ``core_rst_n`` reaches the enable pins of 300 clock gates; the
+  synthesized gates' enables include the synchronous reset, which the core
+  reset synchronizer asserts asynchronously.
+- equiv and rtl: 32 of 3,828 partition inputs differ, the partitions'
+  ``scan_in`` pins, which scan insertion rewires through the top's chains
+  and lockup latches. ``[[inserted]] ports`` takes only the block's own
+  ports (tried with ``u_port*/scan_in*``: "matches no port of the final
+  netlist"), so they stay listed.
+- levels: the partition's own run fails.
+- bench, gatesim: the ``hibpp`` miss; coverage and mutants are not run
+  while it fails.
+
+Second route with the narrowed trunk rule
+-----------------------------------------
+
+Global route again from the tree database with the trunk's rule narrowed
+below M6 (16 min 31 s, no overflow), then detailed route at 8 threads
+beside the sign-off run: 418 violations at 10% of the first pass, where
+the first route had 12,452 at 20%; the first pass ended at 14,395.
