@@ -90,23 +90,27 @@ made yet.
      - Partition pins 250 to 270 ps, partition insertion 240 to 320 ps, every
        sink 490 to 590 ps.
      - open: flat insertion and skew on routed levels. Estimates so far:
-       partition 575 to 682 ps inside (107 ps skew), top sinks 460 to
-       760 ps, both over their budgets
+       partition 575 to 682 ps inside (107 ps skew), top sinks 512.7 to
+       908.0 ps at the tree stage of the routed top, both over their budgets
    * - R9
      - Top port registers near the root sit 76 ps from the mean arrival,
        against 62.5 ps allowed.
      - medium
      - Port registers of each level within 50 ps of the level's mean arrival.
-     - open: signoff timing, clocks check. After the partition's tree its
-       pool read-data registers sat 80 ps after the mean arrival, and hold
-       at those inputs missed by 87 ps until repair at global route
+     - open: signoff timing, clocks check. The routed partition passes
+       (41.8 ps, ``runs/port_signoff.rst``); the routed top fails at 149 ps
+       at SS, 415 of 572 port registers over (``runs/top_route.rst``)
    * - R10
      - With partitions flush to the die edge, the south pins cannot be
        reached through the partition's blockage.
      - high
      - A south strip of about 6 um holds each port's clock mux and buffers.
      - top placement on a trial outline: every link pin reaches its
-       partition pin, no global-route overflow (run record)
+       partition pin, no global-route overflow (run record). On the routed
+       top the port clock muxes in the strip take their scan lines down the
+       channels, and three core reset branches run along the strip, since no
+       wire crosses a partition (``runs/top_route.rst``); routed to GDS,
+       lvs passes
    * - R11
      - A line-buffer channel of 10 um cannot hold its interface slices.
      - high
