@@ -233,7 +233,7 @@ estimates.
      - func -826.5
      - signoff func -15.6 (FF), scan -94.8 (FF, 440 endpoints); 17,558 scan hold buffers at the tree, 1,655 at global route
      - 0 (no extra iterations)
-     - 46 after 12 passes (41 min); signoff routing fails on them
+     - 46 after 12 passes (41 min); signoff routing fails on them; 4 in the second route (trunk rule narrowed below M6, 40 min)
      - 731.92 x 294.48 um
 
 .. _first_synthesis: first_synthesis.rst

@@ -203,4 +203,11 @@ Second route with the narrowed trunk rule
 Global route again from the tree database with the trunk's rule narrowed
 below M6 (16 min 31 s, no overflow), then detailed route at 8 threads
 beside the sign-off run: 418 violations at 10% of the first pass, where
-the first route had 12,452 at 20%; the first pass ended at 14,395.
+the first route had 12,452 at 20%; the first pass ended at 14,395, the
+second at 2,124, and the twelfth at 4 (39 min 45 s, peak 15.4 GB against
+28.0 GB). The four are the M4 spacing markers at the set SRAMs' pins
+(x 338.0, 348.0, 383.8, 393.9 um, y 244.5 um), as in the first route; the
+42 on the trunk are gone. Fill, finish and GDS followed (the locked cells'
+supply hook ran in the final report). No whole sign-off run has been made
+on this database yet; its drc would still see the trunk's doubled M6
+shapes where they turn.

@@ -51,7 +51,7 @@ parasitics or interim partition views.
 | partition routing, DRC, LVS | 0 | 0 overflow; 2 routing violations (M3 and M4 spacing to the M5 stripes' via stacks); signoff drc and lvs pass | same |
 | partition port-register skew | within 62.5 ps of the mean | 41.8 ps at SS, 0 of 619 over; port_clk 2.3 ps | same |
 | partition power, workload at TT | \- | 16.49 mW (clock 7.90) | same |
-| top on the partition's views | to GDS and sign-off | routed (46 detailed-route violations after the 12-pass limit), filled, GDS with the partitions merged; whole signoff run (see the list above) | `runs/top_route.rst`, flow 12300c4 |
+| top on the partition's views | to GDS and sign-off | routed (46 detailed-route violations after the 12-pass limit; 4 in a second route with the trunk rule narrowed below M6), filled, GDS with the partitions merged; whole signoff run (see the list above) | `runs/top_route.rst`, flow 12300c4 |
 | top setup at sign-off | 0 | -143.5 ps func at SS (14 endpoints, the east partition's chain ends) | same |
 | top hold at sign-off | 0 | func -7.7 ps at SS, -15.6 ps at FF; scan -94.8 ps at FF (440 endpoints, stream inputs and scan inputs) | same |
 | top port-register skew | within 62.5 ps of the mean | 149 ps at SS | same |
