@@ -210,4 +210,9 @@ second at 2,124, and the twelfth at 4 (39 min 45 s, peak 15.4 GB against
 42 on the trunk are gone. Fill, finish and GDS followed (the locked cells'
 supply hook ran in the final report). No whole sign-off run has been made
 on this database yet; its drc would still see the trunk's doubled M6
-shapes where they turn.
+shapes where they turn. ``signoff run --only routing,slack`` on it (own
+output folder) gave, for slack: func setup -147.9 ps at SS
+(``u_port3/scan_out[3]`` to ``scan_end_3/D``, 15 endpoints), func hold
+-8.0 / -2.2 / -15.7 ps at SS / TT / FF, scan hold -54.2 / -74.2 / -92.1 ps
+(137 / 296 / 435 endpoints), within a few ps of the first route; its
+routing item had not finished when this record was written.
