@@ -123,3 +123,32 @@ set hop_latches [get_pins -quiet scan_lockup_hop*/Q]
 if {[llength $hop_latches] > 0} {
   set_false_path -through $hop_latches
 }
+
+# CHAIN ENDS
+# Each external chain ends in the scan flop scan_end_<i>, which takes the
+# east partition's scan_out[i] about 900 um from the west pins and drives
+# only the scan_out[i] pin through one buffer (flow/rcu_top/scan_insert.tcl).
+# scan_out carries no function in this mode, so what the flop captures here
+# reaches nothing that the block uses: the paths into it are false in
+# functional mode and are timed in scan mode against scan_clk. The reason
+# rests on the flop's fan-out, which is proved here each time the
+# constraints are read: an end flop whose output reaches any endpoint other
+# than its own scan_out pin stops the read. The flops exist from scan
+# insertion on, so the synthesized netlist has none.
+set end_flops [get_cells -quiet {scan_end_?}]
+foreach flop $end_flops {
+  set flop_name [get_full_name $flop]
+  set chain [string range $flop_name end end]
+  set reached {}
+  foreach endpoint [get_fanout -from [get_pins $flop_name/QN] -flat -endpoints_only -trace_arcs all] {
+    lappend reached [get_full_name $endpoint]
+  }
+  if {$reached ne [list "scan_out\[$chain\]"]} {
+    error "chain end $flop_name reaches [llength $reached] endpoints ([lrange $reached 0 3]), not only scan_out\[$chain\]"
+  }
+}
+if {[llength $end_flops] > 0} {
+  # Chain-end captures carry scan data only; timed in scan mode. D and SI
+  # take the same net, and the timer checks SI too although SE is tied low.
+  set_false_path -to [get_pins {scan_end_?/D scan_end_?/SI}]
+}

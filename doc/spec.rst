@@ -809,7 +809,12 @@ Hold in scan shift is repaired under the scan constraints after the tree
 and again on the routed database.
 
 At the top the trunk still brings core_clk to each partition pin at about
-250 ps. The top's own registers and SRAM pins then have to meet the
+250 ps. Its nets carry a non-default rule with double spacing on M6 and M7
+and each layer's minimum width: the kit allows only odd multiples of the
+minimum width across an M4 to M7 wire (rules M4.W.3 to M7.W.3), so the
+planned double width is not drawable, and its deck wants a via as wide as
+the M6 or M7 wire it lands on (V5.M6.AUX.2, for one), which the router's
+vias are only at the minimum width. The top's own registers and SRAM pins then have to meet the
 partitions' registers, not the plan's 490 to 590 ps, so their target is the
 partition pin plus the insertion that the partition's view gives, with the
 late derate (about 800 ps). Each port clock mux keeps its functional input
@@ -853,6 +858,9 @@ the gate. Every flop is a scan flop except synchronizer first stages.
 Every clock gate's test enable is on ``scan_en``. Each level has 8 chains; at
 the top external chain ``i`` passes the top's chain ``i``, then chain ``i``
 of ``u_port0`` to ``u_port3``, and ends in one more scan flop,
-``scan_end_i``, on the top's register clock, so that the 900 um return from
-the east partition gets a whole core_clk period in functional mode and the
-``scan_out`` pin only that flop's launch.
+``scan_end_i``, so that the ``scan_out`` pin sees only that flop's launch.
+Nothing reads ``scan_out`` in functional mode, so the paths into these
+flops are false there; the functional constraints prove, as they are read,
+that each end flop reaches no endpoint but its own ``scan_out`` pin. The
+900 um return from the east partition is timed in scan mode against
+scan_clk.

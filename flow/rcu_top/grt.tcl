@@ -24,19 +24,28 @@ foreach net [$block getNets] {
 if {$kept == 0} {
   utl::error FLW 91 "no net carries the trunk's rule clock_trunk"
 }
-# The trunk's rule doubles width and spacing on M6 and M7 only. Doubled on
-# every layer (create_ndr's {*2}), the via stacks from the trunk buffers'
-# pins left 42 of the first routed top's 46 violations, all 'Rect Only' on
-# M4 and M5 on the trunk nets; below M6 the rule now takes the layer's own
-# width and spacing.
+# The trunk's rule keeps double spacing on M6 and M7 and takes each layer's
+# own width everywhere. Doubled on every layer (create_ndr's {*2}), the via
+# stacks from the trunk buffers' pins left 42 of the first routed top's 46
+# violations, all 'Rect Only' on M4 and M5 on the trunk nets. Doubled on
+# M6 and M7, the width broke the kit's rules M6.W.3 and M7.W.3, which allow
+# only odd multiples of the minimum width across a wire (a 64 nm M6 wire
+# fails wherever it ends or turns), and its vias must be as wide as the
+# wire they land on; so the trunk keeps the minimum width, and its double
+# spacing, which leaves a free track on either side of it on both layers.
 set tech [ord::get_db_tech]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach name {M1 M2 M3 M4 M5} {
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
   set layer_rule [$trunk_rule getLayerRule $layer]
-  if {$layer_rule ne "NULL"} {
-    $layer_rule setWidth [$layer getWidth]
+  if {$layer_rule eq "NULL"} {
+    continue
+  }
+  $layer_rule setWidth [$layer getWidth]
+  if {$name ni {M6 M7}} {
     $layer_rule setSpacing [$layer getSpacing]
+  } elseif {[$layer_rule getSpacing] < 2 * [$layer getSpacing]} {
+    utl::error FLW 101 "the trunk's rule has [$layer_rule getSpacing] dbu of spacing on $name, less than double"
   }
 }
 utl::info FLW 92 "clock routing rules: $kept trunk nets keep clock_trunk, $dropped tree nets lose their rule"
@@ -208,3 +217,38 @@ foreach crossing $crossings {
   utl::info FLW 97 [format "%s: %d repeaters round the partitions at y %.1f um" [$net getName] [llength $points] $y]
 }
 utl::info FLW 98 "crossings: [llength $crossings] connections led round the partitions"
+
+# CONSTRAINTS FOR THE REPAIR
+# The stage loads the constraints as the tree stage wrote them; they are
+# read again from the source, so that a change to the constraints after the
+# tree reaches the repair here (the chain-end exception, for one), with the
+# port budgets measured again on the tree as it is.
+# The port budgets count from the built tree's mean arrival only once the
+# tree is declared built; a new session has to declare it again.
+set ::clock_tree_built 1
+sta::clear_sta
+if {[info exists ::clock_arrival::referenced]} {
+  set ::clock_arrival::referenced {}
+}
+estimate_parasitics -placement
+read_sdc $::env(RCU_SDC)
+set_propagated_clock [all_clocks]
+
+# HOLD MARGIN
+# The repair after global routing keeps the tree stage's hold margin. On the
+# second routed top, functional hold that read +14.3 ps on the global
+# route's estimate ended at -15.6 ps at FF after detailed routing (SRAM read
+# data, six endpoints); a 45 ps margin here put 10,379 endpoints under
+# repair, at about 70 a minute on global-route parasitics, which does not
+# fit a run, so the few endpoints that routing moves are left to the repair
+# of the routed database.
+
+# SLEW MARGIN
+# The second routed top had 186 pins over the 0.32 ns slew limit at SS in
+# sign-off (worst 0.487 ns, the pool's read-data drivers into the
+# partitions' pins), all of which the repair after global routing had passed
+# with its 10% margin. The flow's own extraction of that routed database
+# reads the same 0.487 ns, so it is the global route's estimate that fell
+# short on those nets. The repair here keeps 30%.
+set ::env(SLEW_MARGIN) 30
+utl::info FLW 102 "repair after global routing: hold margin $::env(HOLD_SLACK_MARGIN) ps, slew margin $::env(SLEW_MARGIN)%"
