@@ -130,8 +130,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = flow/rcu_top/grt.tcl
-# Scan-mode hold is repaired again on the global route's parasitics, then
-# the functional paths, and the guides are written again.
+# Both modes are reported on the global route's parasitics.
 export POST_GLOBAL_ROUTE_TCL = flow/rcu_top/grt_post.tcl
 # At most 10 extra iterations, and a route with overflow left goes on to
 # the detailed router, which works on the real tracks: the extra iterations
