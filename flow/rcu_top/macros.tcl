@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     set channel $::plan(lb_channel)
   } else {
     set width $rb_width
-    set height [expr {$rb_height + $::plan(rb_stack_gap)}]
+    set height $rb_height
     set channel $::plan(rb_channel)
   }
   set y [expr {$sram_bottom + $level * $height}]

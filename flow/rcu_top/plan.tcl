@@ -4,8 +4,7 @@
 # the routing band is what lies between them.
 set ::plan(south_strip) 6.912           ;# partition bottom, on the M5 and M7 grid
 set ::plan(north_strip) 8.0
-set ::plan(rb_stack_gap) 0.48            ;# between a rate-buffer column's two pairs
-set ::plan(sram_height) [expr {84.0 + $::plan(rb_stack_gap)}]
+set ::plan(sram_height) 84.0
 set ::plan(routing_band_min) 24.0
 
 # PARTITION ROW
@@ -14,10 +13,7 @@ set ::plan(partition_channel) 9.6
 
 # SRAM COLUMNS, WEST TO EAST
 # Each line-buffer column is one client's pair, each rate-buffer column two
-# pairs stacked, decoder to the north, 0.48 um apart: abutted, the
-# decoder macro's lowest pin (rd_out[0], M4) stood 48 nm from the encoder
-# macro's obstruction, a spacing violation that no route can mend (the
-# four left after the routed top's 12 passes). A pair holds the client's set A macro
+# pairs stacked, decoder to the north. A pair holds the client's set A macro
 # (MY, pins east) and set B macro (R0, pins west) around a shared channel.
 set ::plan(columns) {
   {lb 0 dec}
