@@ -765,8 +765,8 @@ outputs. The engines sit in the north half under their pool pins, the link
 crossing at the south edge.
 
 The top ``rcu_top`` is M1 to M7. Its width is the partition row (four
-partitions and three 12 um channels, 692.6 um) plus 39.3 um for the west
-edge's ring and scan logic and the east margin, and its height the partition
+partitions and three channels of 9.6 um, within the 12 um allowed, 685.4 um)
+plus 46.5 um for the west edge's ring and scan logic and the east margin, and its height the partition
 plus 130.3 um of strips and bands, so the die is about 731.9 x 294.5 um
 (die_area_um2 about 215,540). From north to south:
 
@@ -777,8 +777,8 @@ plus 130.3 um of strips and bands, so the die is about 731.9 x 294.5 um
   rate-buffer columns of 2 x 16.72 + 10 um stacked two high, about 401 um;
 - routing band, about 30 um: second stream stage, pool buses, trunk branches,
   ring return, scan;
-- partition row: four partitions of 164.16 um, R0, with 12 um channels,
-  692.6 um in all;
+- partition row: four partitions of 164.16 um, R0, with 9.6 um channels,
+  685.4 um in all;
 - south strip, 6 um: each port's clock mux and port buffers.
 
 The partition row sets the width, so the outline is 2.49:1 rather than the

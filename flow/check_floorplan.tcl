@@ -43,9 +43,30 @@ if {$::env(IO_PLACER_V) ne [dict get $target(pin_layers) north] || $::env(IO_PLA
 if {$target(square) && [$die dx] != [$die dy]} {
   fail "die is [um [$die dx]] x [um [$die dy]] um, not square"
 }
+if {[info exists target(die)]} {
+  lassign $target(die) width height
+  if {abs([um [$die dx]] - $width) > 0.001 || abs([um [$die dy]] - $height) > 0.001} {
+    fail "die is [um [$die dx]] x [um [$die dy]] um, the target is $width x $height"
+  }
+}
+if {[info exists target(aspect)]} {
+  lassign $target(aspect) ratio tolerance
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  puts [format "outline %.1f x %.1f um, %.2f:1" [um [$die dx]] [um [$die dy]] $aspect]
+  if {abs($aspect - $ratio) > $tolerance} {
+    fail [format "outline is %.2f:1, the target is %s:1 within %s" $aspect $ratio $tolerance]
+  }
+}
+
+# The far core edges may stand up to a grid step further in.
+set grid {0 0 0 0}
+if {[info exists target(core_grid)]} {
+  set grid [list 0 0 {*}$target(core_grid)]
+}
 foreach inset [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
-                    [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] {
-  if {abs([um $inset] - $target(core_margin)) > 0.001} {
+                    [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] step $grid {
+  set excess [expr {[um $inset] - $target(core_margin)}]
+  if {$excess < -0.001 || $excess > max(0.001, $step - 0.001)} {
     fail "core margin [um $inset] um, the target is $target(core_margin)"
   }
 }
@@ -53,10 +74,13 @@ foreach inset [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$
 # UTILIZATION
 set cell_area 0.0
 set macro_area 0.0
+set fillers [expr {[info exists ::env(FILL_CELLS)] ? $::env(FILL_CELLS) : {}}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master getName] in $fillers} {
+    continue
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -65,9 +89,13 @@ foreach inst [$block getInsts] {
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 lassign $target(utilization) planned tolerance
-puts [format "utilization %.1f%% of %.0f um2 (%.0f um2 of cells), plan %s%%" $utilization $free_area $cell_area $planned]
-if {abs($utilization - $planned) > $tolerance} {
-  fail [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $planned]
+if {$planned eq ""} {
+  puts [format "utilization %.1f%% of %.0f um2 (%.0f um2 of cells), no planned figure" $utilization $free_area $cell_area]
+} else {
+  puts [format "utilization %.1f%% of %.0f um2 (%.0f um2 of cells), plan %s%%" $utilization $free_area $cell_area $planned]
+  if {abs($utilization - $planned) > $tolerance} {
+    fail [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $planned]
+  }
 }
 
 # KEEP-OUTS
@@ -173,8 +201,64 @@ if {$unplaced} {
   fail "$unplaced pins are not placed"
 }
 
+# Pins over the instance they feed
+if {[info exists target(pins_over)]} {
+  foreach {pattern inst_name} $target(pins_over) {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "no instance $inst_name for $pattern"
+      continue
+    }
+    set span [$inst getBBox]
+    set found 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]] || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      incr found
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x < [$span xMin] || $x > [$span xMax]} {
+        fail "[$bterm getName] at x [um $x] um lies outside $inst_name ([um [$span xMin]] to [um [$span xMax]] um)"
+      }
+    }
+    if {$found == 0} {
+      fail "no pin matches $pattern"
+    }
+  }
+}
+
 # ROUTING LAYERS
+# A signal wire is read from its path encoding: a point after a point or a
+# via draws a segment on the layer the path stands on, and a rectangle is a
+# patch on that layer.
 set top_level [[$tech findLayer $target(max_layer)] getRoutingLevel]
+set bottom_level [[$tech findLayer $target(min_layer)] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set path_points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set path_vias [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+proc wire_layers {wire} {
+  $::decoder begin $wire
+  set layers {}
+  set drawn 0
+  while {[set opcode [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $::path_starts} {
+      set drawn 0
+    } elseif {$opcode in $::path_points} {
+      if {$drawn} {
+        dict set layers [$::decoder getLayer] 1
+      }
+      set drawn 1
+    } elseif {$opcode in $::path_vias} {
+      set drawn 1
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      dict set layers [$::decoder getLayer] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -190,12 +274,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+    foreach layer [wire_layers $wire] {
+      set level [$layer getRoutingLevel]
+      if {$level > $top_level || $level < $bottom_level} {
         fail "[$net getName] is routed on [$layer getName]"
         break
       }
@@ -247,39 +328,43 @@ foreach patterns $target(order) {
   }
   set previous [list $patterns $y]
 }
-lassign $target(near_pin) pattern pin_name distance
-set pin_box [lindex [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBoxes] 0]
-set near 0
-foreach inst [$block getInsts] {
-  if {[string match $pattern [$inst getName]]} {
-    set box [$inst getBBox]
-    set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
-    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
-    if {[um [expr {$dx + $dy}]] > $distance} {
-      fail "[$inst getName] is [um [expr {$dx + $dy}]] um from $pin_name"
+if {[llength $target(near_pin)]} {
+  lassign $target(near_pin) pattern pin_name distance
+  set pin_box [lindex [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBoxes] 0]
+  set near 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2)}]
+      set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+      if {[um [expr {$dx + $dy}]] > $distance} {
+        fail "[$inst getName] is [um [expr {$dx + $dy}]] um from $pin_name"
+      }
+      incr near
     }
-    incr near
   }
-}
-if {$near == 0} {
-  fail "no cell matches $pattern"
+  if {$near == 0} {
+    fail "no cell matches $pattern"
+  }
 }
 
 # SPARE CELLS
 # One group of spares in every cell of an even grid over the core.
-lassign $target(spares) pattern groups
-set side [expr {int(sqrt($groups))}]
-set filled {}
-foreach inst [$block getInsts] {
-  if {[string match $pattern [$inst getName]]} {
-    set box [$inst getBBox]
-    set column [expr {int(([$box xMin] - [$core xMin]) * $side / [$core dx])}]
-    set row [expr {int(([$box yMin] - [$core yMin]) * $side / [$core dy])}]
-    dict incr filled "$row $column"
+if {[llength $target(spares)]} {
+  lassign $target(spares) pattern groups
+  set side [expr {int(sqrt($groups))}]
+  set filled {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      set column [expr {int(([$box xMin] - [$core xMin]) * $side / [$core dx])}]
+      set row [expr {int(([$box yMin] - [$core yMin]) * $side / [$core dy])}]
+      dict incr filled "$row $column"
+    }
   }
-}
-if {[dict size $filled] != $groups || [lsort -unique [dict values $filled]] ne {1}} {
-  fail "spare groups fill [dict size $filled] of $groups grid cells: $filled"
+  if {[dict size $filled] != $groups || [lsort -unique [dict values $filled]] ne {1}} {
+    fail "spare groups fill [dict size $filled] of $groups grid cells: $filled"
+  }
 }
 
 # MACROS
@@ -304,6 +389,82 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macros: $counted"
+
+# CHANNELS
+# A channel runs from a macro to the nearest macro east of it that shares
+# some of its height, which must match the east pattern.
+if {[info exists target(channels)]} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach {west_pattern east_pattern count width tolerance} $target(channels) {
+    set widths {}
+    foreach inst $macros {
+      if {![string match $west_pattern [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set neighbour ""
+      foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] || [$other_box yMin] >= [$box yMax] || [$box yMin] >= [$other_box yMax]} {
+          continue
+        }
+        if {$neighbour eq "" || [$other_box xMin] < [[$neighbour getBBox] xMin]} {
+          set neighbour $other
+        }
+      }
+      if {$neighbour eq ""} {
+        continue
+      }
+      if {![string match $east_pattern [$neighbour getName]]} {
+        fail "[$inst getName] has [$neighbour getName] to its east, not $east_pattern"
+        continue
+      }
+      set gap [um [expr {[[$neighbour getBBox] xMin] - [$box xMax]}]]
+      lappend widths [format %.3f $gap]
+      if {$tolerance eq "max" && $gap > $width + 0.0005} {
+        fail [format "channel from %s to %s is %.3f um, the target is at most %s" [$inst getName] [$neighbour getName] $gap $width]
+      } elseif {$tolerance ne "max" && abs($gap - $width) > $tolerance} {
+        fail [format "channel from %s to %s is %.3f um, the target is %s" [$inst getName] [$neighbour getName] $gap $width]
+      }
+    }
+    puts "channels $west_pattern to $east_pattern: $widths um"
+    if {[llength $widths] != $count} {
+      fail "[llength $widths] channels from $west_pattern to $east_pattern, the target is $count"
+    }
+  }
+}
+
+# Strips along the die edges
+if {[info exists target(strips)]} {
+  foreach {pattern side width tolerance} $target(strips) {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
+        continue
+      }
+      incr found
+      set box [$inst getBBox]
+      switch $side {
+        north {set gap [expr {[$die yMax] - [$box yMax]}]}
+        south {set gap [expr {[$box yMin] - [$die yMin]}]}
+        west  {set gap [expr {[$box xMin] - [$die xMin]}]}
+        east  {set gap [expr {[$die xMax] - [$box xMax]}]}
+      }
+      if {abs([um $gap] - $width) > $tolerance} {
+        fail [format "%s is %.3f um from the %s edge, the target is %s" [$inst getName] [um $gap] $side $width]
+      }
+    }
+    puts "$pattern: $found macros against the $side strip of $width um"
+    if {$found == 0} {
+      fail "no macro matches $pattern"
+    }
+  }
+}
 
 # SCAN FLOPS AND GATES
 # Repair buffers scan_en, so a gate's test enable is followed back through
@@ -333,10 +494,13 @@ foreach inst [$block getInsts] {
 
 # CHAINS
 # Each chain is followed from scan_in[i] through SI or a lockup's D to QN or
-# Q, across any buffers that hold repair put in, until scan_out[i].
+# Q, across any buffers that hold repair put in, until scan_out[i]. A hard
+# block is entered at its scan_in pin and left at the scan_out pin of the
+# same index; its own check holds its chain on the scan clock.
+set chain_reach [expr {[info exists target(chain_reach)] ? $target(chain_reach) : 6}]
 proc chain_next {net scan_out} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < $::chain_reach && [llength $frontier]} {incr depth} {
     set buffers {}
     foreach net $frontier {
       if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} {
@@ -353,6 +517,9 @@ proc chain_next {net scan_out} {
         }
         if {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
           return [list $inst Q]
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\[\d+\])$} $pin -> index]} {
+          return [list $inst scan_out$index]
         }
         if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
           set output [[$inst findITerm Y] getNet]
@@ -381,6 +548,8 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
   set previous_clock ""
   set lockup_seen 0
   set steps 0
+  set blocks {}
+  set last_flop ""
   while {1} {
     set step [chain_next $net $scan_out]
     if {$step eq "end"} {
@@ -407,8 +576,19 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
       }
       set previous_clock $clock
       set lockup_seen 0
+      set last_flop [$inst getName]
     } elseif {[string match scan_lockup_* [$inst getName]]} {
       set lockup_seen 1
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getName]
+      if {$output ne "scan_out\[$chain\]"} {
+        fail "chain $chain passes [$inst getName] on [string map {out in} $output]"
+      }
+      if {$previous_clock ne "" && $previous_clock ne $::env(SCAN_CLOCK) && !$lockup_seen} {
+        fail "chain $chain passes from $previous_clock into [$inst getName] without a lockup latch"
+      }
+      set previous_clock $::env(SCAN_CLOCK)
+      set lockup_seen 0
     }
     set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL"} {
@@ -419,6 +599,12 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
   if {$previous_clock ne $::env(SCAN_CLOCK)} {
     fail "chain $chain ends on $previous_clock"
   }
+  if {[info exists target(chain_blocks)] && $blocks ne $target(chain_blocks)} {
+    fail "chain $chain passes blocks {$blocks}, the target is {$target(chain_blocks)}"
+  }
+  if {[info exists target(chain_end)] && $last_flop ne [format $target(chain_end) $chain]} {
+    fail "chain $chain ends in $last_flop, the target is [format $target(chain_end) $chain]"
+  }
   lappend lengths $length
 }
 set stitched [llength [lsearch -all [dict values $flops] 1]]
@@ -426,7 +612,7 @@ if {$stitched != [dict size $flops]} {
   fail "[expr {[dict size $flops] - $stitched}] of [dict size $flops] scan flops are on no chain"
 }
 puts "chains: $lengths"
-if {[llength $lengths] == $target(chains) && [tcl::mathfunc::min {*}$lengths] > 0} {
+if {[info exists target(chain_balance)] && [llength $lengths] == $target(chains) && [tcl::mathfunc::min {*}$lengths] > 0} {
   set balance [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
   if {$balance > $target(chain_balance)} {
     fail [format "longest chain is %.2f times the shortest" $balance]

@@ -34,6 +34,16 @@ rcu_top-partition-views: $(PARTITION_VIEWS_ODB)
 	$(partition_views) RUN_LOG_NAME_STEM=top_views_typ CORNERS=typ 'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES)'
 	$(partition_views) RUN_LOG_NAME_STEM=top_views_fast CORNERS=fast
 
+# FLOORPLAN CHECK
+# The top against its floorplan targets, on the final database unless
+# CHECK_ODB is given. The mode pins are held, so that each flop on a chain
+# sees a single clock behind its clock mux.
+TOP_CHECK_ODB = $(if $(filter file undefined,$(origin CHECK_ODB)),6_final.odb,$(CHECK_ODB))
+.PHONY: rcu_top-check
+rcu_top-check:
+	$(call orfs,rcu_top) run RUN_SCRIPT=flow/check_floorplan.tcl RCU_MODE_PINS_FREE=0 \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP_CHECK_ODB) CHECK_ROWS=$(or $(CHECK_ROWS),1)
+
 # STATIC DROP
 # An estimate on the placed database at the typical corner. Each partition
 # draws IR_PARTITION_MW until its own power run gives the figure.
