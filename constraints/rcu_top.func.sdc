@@ -118,8 +118,23 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # mode; the first hop (launched on the falling edge of the top's tree) would
 # otherwise be held to the partition's half-period scan_in budget. The hops
 # are timed in scan mode. The latches exist from scan insertion on, so the
-# synthesized netlist has none.
+# synthesized netlist has none. The fan-out that the reason rests on is
+# proved as the constraints are read, at this level: a hop latch
+# (scan_lockup_hop<p>_<i>) may reach only u_port<p>/scan_in[i], or with the
+# partition read as a netlist, only pins inside u_port<p>.
 set hop_latches [get_pins -quiet scan_lockup_hop*/Q]
+foreach pin $hop_latches {
+  set latch [get_full_name [get_cells -of_objects $pin]]
+  if {![regexp {scan_lockup_hop(\d+)_(\d+)$} $latch -> index chain]} {
+    error "scan hop latch $latch names no partition and chain"
+  }
+  foreach endpoint [get_fanout -from $pin -flat -endpoints_only -trace_arcs all] {
+    set reached [get_full_name $endpoint]
+    if {$reached ne "u_port$index/scan_in\[$chain\]" && ![string match "u_port$index/*" $reached]} {
+      error "scan hop $latch reaches $reached, not only the scan input of u_port$index"
+    }
+  }
+}
 if {[llength $hop_latches] > 0} {
   set_false_path -through $hop_latches
 }
