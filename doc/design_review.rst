@@ -89,17 +89,19 @@ made yet.
      - medium
      - Partition pins 250 to 270 ps, partition insertion 240 to 320 ps, every
        sink 490 to 590 ps.
-     - open: flat insertion and skew on routed levels. Estimates so far:
-       partition 575 to 682 ps inside (107 ps skew), top sinks 512.7 to
-       908.0 ps at the tree stage of the routed top, both over their budgets
+     - open: on the routed levels the partition's core_clk arrives at
+       485 ps on average with 103 ps of skew (signoff,
+       ``runs/port_signoff.rst``), and the top's registers and SRAM pins from
+       169.4 to 884.0 ps at SS (own clock report, ``runs/top_route3.rst``),
+       both over their budgets
    * - R9
      - Top port registers near the root sit 76 ps from the mean arrival,
        against 62.5 ps allowed.
      - medium
      - Port registers of each level within 50 ps of the level's mean arrival.
      - open: signoff timing, clocks check. The routed partition passes
-       (41.8 ps, ``runs/port_signoff.rst``); the routed top fails at 149 ps
-       at SS, 415 of 572 port registers over (``runs/top_route.rst``)
+       (41.8 ps, ``runs/port_signoff.rst``); the routed top fails at 132 ps
+       at SS, 353 of 572 port registers over (``runs/top_route3.rst``)
    * - R10
      - With partitions flush to the die edge, the south pins cannot be
        reached through the partition's blockage.
@@ -110,7 +112,8 @@ made yet.
        top the port clock muxes in the strip take their scan lines down the
        channels, and three core reset branches run along the strip, since no
        wire crosses a partition (``runs/top_route.rst``); routed to GDS,
-       lvs passes
+       lvs passes; the floorplan check holds the strip at 6.912 um and the
+       partition channels at 9.6 um (``runs/top_route3.rst``)
    * - R11
      - A line-buffer channel of 10 um cannot hold its interface slices.
      - high

@@ -67,3 +67,59 @@ runs at full rate in every mode. A re-encoding partition draws about 9.8 mW
 of clock power. Meeting 18% needs a passthrough partition near 2.5 mW, so
 the free branch's delay chains and the passthrough registers' clocking are
 the next work on power.
+
+On the routed top
+-----------------
+
+The second routed top of ``runs/top_route.rst`` (flow of commit 6fd2fb5,
+its ``6_final`` views copied aside before the next run), with the routed
+partition's final netlist for each of the four copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan_shift
+     - ``CHECK scan_shift PASS chains 8 failing 0 flops 80148 longest 10181 lockups 34 cycles 20386 seed 1``
+   * - xprop
+     - ``CHECK xprop PASS control_outputs 18 unknown 0 cycles 400``
+   * - slvt
+     - ``CHECK slvt PASS slvt_pct 10.04 limit 25 slvt 4633 cells 46138`` (the top's own cells)
+   * - flat_timing
+     - ``CHECK flat_timing FAIL sessions_failing 4 wns_setup_ps -126.8 wns_hold_ps -86.4``
+
+Flat timing read the top's and each partition copy's final netlist and
+SPEF, one session a mode and corner::
+
+  func slow   setup -126.8 ps  hold  -8.0 ps   (setup at scan_end_3/SI)
+  func fast   setup +157.4 ps  hold -15.7 ps
+  scan slow   setup +286.0 ps  hold -68.3 ps
+  scan fast   setup +1980.0 ps hold -86.4 ps
+
+These sit within about 21 ps of signoff's reading of the same database
+(``runs/top_route.rst``: setup -147.9 ps at ``scan_end_5/D``, hold -15.7 ps
+at FF, scan hold -92.1 ps at FF). The setup miss is the chain-end capture
+that the functional constraints now declare false (commit 1487e66); the
+session ran before that. The first attempt of this check read -1,692.9 ps
+of setup and -605.9 ps of hold inside the partitions: the top's constraints
+carry none of the partition's crossing exceptions, so the link FIFO's
+words and the lockup latches were timed as single-cycle paths. The check
+now applies the partition's crossing and lockup exceptions to each copy
+(``checks/flat_timing.tcl``), and a pattern that matches no pin fails the
+session.
+
+The third routed top's own checks are in ``runs/top_route3.rst``. On the
+routed partition of ``runs/port_signoff.rst`` (its ``6_final`` views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan_shift
+     - ``CHECK scan_shift PASS chains 8 failing 0 flops 18546 longest 2363 lockups 2 cycles 4750 seed 1``
+   * - xprop
+     - ``CHECK xprop PASS control_outputs 21 unknown 0 cycles 400``
+   * - slvt
+     - ``CHECK slvt PASS slvt_pct 10.02 limit 25 slvt 12561 cells 125343``

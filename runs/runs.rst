@@ -235,6 +235,15 @@ estimates.
      - 0 (no extra iterations)
      - 46 after 12 passes (41 min); signoff routing fails on them; 4 in the second route (trunk rule narrowed below M6, 40 min)
      - 731.92 x 294.48 um
+   * - `top_route3`_
+     - rcu_top
+     - routed again from the tree database (12-pass limit), filled, GDS; whole signoff run (flow aec8990)
+     - signoff func -63.2 (SS, 2 endpoints, the ring return); flat timing -42.7
+     - func -119 (signoff, 2 endpoints)
+     - signoff func -8.9 (SS), -22.3 (FF); scan -110.7 (SS), -107.6 (FF, 413 endpoints)
+     - 60 edges one track over after the first global route; no congestion warning after the repairs
+     - 4 after 12 passes (36 min, 16.7 GB), the SRAM pins; signoff drc passes (0 markers in the judged rules, 444 of 2,220 windows)
+     - 731.92 x 294.48 um; 46,838 cells of the top's own
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -258,3 +267,4 @@ estimates.
 .. _top_scan_enable: top_scan_enable.rst
 .. _port_eco: port_eco.rst
 .. _top_route: top_route.rst
+.. _top_route3: top_route3.rst

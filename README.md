@@ -26,12 +26,14 @@ levels are routed and streamed to GDS and have had a whole signoff run:
   one select net, size and the bench's `hibpp` miss stay open. The routed
   ECO that would mend them stops on the detailed router
   (`runs/port_eco.rst`).
-- The top on the partition's views, GDS and LEF (flow of commit 12300c4,
-  `runs/top_route.rst`): lvs, power, placement, structure, grid, sdc,
-  constraints and exceptions pass; setup misses by 143.5 ps at the chain
-  ends from the east partition, scan hold by 94.8 ps at FF, and slew, clock
-  skew and slew, static drop, 46 routing violations, a reset-to-clock-gate
-  crossing and the partitions' rewired scan inputs (equiv, rtl) stay open.
+- The top on the partition's views, GDS and LEF (flow of commit aec8990,
+  routed a third time from the tree database, `runs/top_route3.rst`): drc,
+  lvs, power, placement, structure, grid, macros, sdc, constraints and
+  exceptions pass; setup misses by 63.2 ps on the ring return from the east
+  partition, hold by 22.3 ps (func, FF) and 110.7 ps (scan, SS), and clock
+  leaf slew, clock skew and slew, static drop on VSS, 4 routing violations
+  at abutted SRAM pins, a reset-to-clock-gate crossing and the partitions'
+  rewired scan inputs (equiv, rtl) stay open.
 
 ## Targets and results
 
@@ -51,18 +53,20 @@ parasitics or interim partition views.
 | partition routing, DRC, LVS | 0 | 0 overflow; 2 routing violations (M3 and M4 spacing to the M5 stripes' via stacks); signoff drc and lvs pass | same |
 | partition port-register skew | within 62.5 ps of the mean | 41.8 ps at SS, 0 of 619 over; port_clk 2.3 ps | same |
 | partition power, workload at TT | \- | 16.49 mW (clock 7.90) | same |
-| top on the partition's views | to GDS and sign-off | routed (46 detailed-route violations after the 12-pass limit; 4 in a second route with the trunk rule narrowed below M6), filled, GDS with the partitions merged; whole signoff run (see the list above) | `runs/top_route.rst`, flow 12300c4 |
-| top setup at sign-off | 0 | -143.5 ps func at SS (14 endpoints, the east partition's chain ends) | same |
-| top hold at sign-off | 0 | func -7.7 ps at SS, -15.6 ps at FF; scan -94.8 ps at FF (440 endpoints, stream inputs and scan inputs) | same |
-| top port-register skew | within 62.5 ps of the mean | 149 ps at SS | same |
+| top on the partition's views | to GDS and sign-off | routed (4 detailed-route violations after the 12-pass limit, at abutted SRAM pins), filled, GDS with the partitions merged; whole signoff run (see the list above) | `runs/top_route3.rst`, flow aec8990 |
+| top setup at sign-off | 0 | -63.2 ps func at SS (2 endpoints, the ring return from the east partition); flat timing -42.7 ps | same |
+| top hold at sign-off | 0 | func -8.9 ps at SS, -22.3 ps at FF; scan -110.7 ps at SS, -107.6 ps at FF (413 endpoints, stream and scan inputs' first flops) | same |
+| top slew | 0.32 ns | 17 pins over at SS, all clock leaf buffer inputs of one set tree (0.439 ns) | same |
+| top routing, DRC, LVS | 0 | 4 routing violations (M4 spacing at the abutted rate-buffer SRAMs' pins); signoff drc (444 of 2,220 windows) and lvs pass | same |
+| top port-register skew | within 62.5 ps of the mean | 132 ps at SS | same |
 | partition outline | square, 58% | 157.68 um, 58.3% placed, 68% after the tree and repair | `runs/port_route.rst` |
 | top outline | about 2:1, channels at most 12 um | 706 x 288 um (2.45:1) in the runs; 731.9 x 294.5 um (2.49:1) derived for the frozen RTL | `runs/top_place_views.rst`, specification |
-| top core_clk insertion, gate window | 590 ps, 40 ps | 512.7 to 908.0 ps at the tree stage (estimate); set gates 0.1 ps apart in the trunk run | `runs/top_route.rst`, `runs/top_cts_trunk.rst` |
-| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed 1.52% VDD, 3.06% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route.rst` |
-| SLVT share | at most 25% | 6.3% (rcu_port routed), 8.2% (rcu_top placed) | `runs/port_route.rst`, `runs/own_checks.rst` |
+| top core_clk insertion, gate window | 590 ps, 40 ps | 169.4 to 884.0 ps at SS, 94.7 to 587.7 ps at FF (routed, own clock report); set gates 0.0 ps apart | `runs/top_route3.rst` |
+| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: VDD passes, 3.60% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route3.rst` |
+| SLVT share | at most 25% | 10.02% (rcu_port routed), 9.96% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route3.rst` |
 | idle standard-cell power | at most 18% of full load | 31.5% (estimate, placement parasitics) | `make check-power_ratio` |
-| scan shift, every chain | flush through | pass, 8 chains of 2,143 flops at most (routed partition); 8 chains through the top and four partitions (placed) | `runs/port_route.rst`, `runs/own_checks.rst` |
-| control outputs after reset | never unknown | pass (routed partition, placed top) | same |
+| scan shift, every chain | flush through | pass, 8 chains of 2,363 flops at most (routed partition); 8 chains of up to 10,181 flops through the routed top and its four partitions | `runs/own_checks.rst`, `runs/top_route3.rst` |
+| control outputs after reset | never unknown | pass (routed partition, routed top) | same |
 
 ## Closed and open
 
@@ -98,17 +102,21 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   back, reports violations on nets it was not asked to route (3.4 million
   after one pass of the ECO round, at about 42 GB), so the routed ECO
   (`flow/rcu_port/eco.tcl`) has not completed. Size.
-- The top (`runs/top_route.rst`, whole signoff run on the routed top):
-  setup -143.5 ps at the chain-end flops fed from the east partition, hold
-  -15.6 ps (func, FF) and -94.8 ps (scan, FF, the stream and scan inputs
-  against late-clocked first flops); 186 pins over the slew limit; port
-  skew 149 ps and clock slew on set B's tree; static drop 1.52% and 3.06%
-  at the band's centre; 46 routing violations (42 from the trunk's rule
-  doubled below M6, which the flow no longer does); core_rst_n reaching
-  300 clock gate enables (crossings); the partitions' scan inputs, rewired
-  by scan insertion, reported by equiv and rtl. Scan hold is repaired only
-  at the tree stage, with about 17,500 buffers, the cost of trees that
-  spread from 513 to 908 ps.
+- The top (`runs/top_route3.rst`, whole signoff run on the third routed
+  top): setup -63.2 ps on the ring return's repeater line from the east
+  partition; hold -22.3 ps (func, FF) and -110.7 ps (scan, SS, the stream
+  and scan inputs against first flops clocked up to 300 ps after the mean);
+  17 clock leaf buffer inputs of set B's tree over the slew limit; port
+  skew 132 ps and clock slew 345 ps at TT; static drop 3.60% on VSS under
+  the SRAM band's south edge; 4 routing violations between the abutted
+  rate-buffer SRAMs' pins and obstructions (a 0.48 um gap made the tree
+  stage fail and was taken out); core_rst_n reaching 300 clock gate
+  enables (crossings); the partitions' scan inputs, rewired by scan
+  insertion, reported by equiv and rtl. The outline is 2.49:1
+  (`make rcu_top-check`). Scan hold is repaired only at the tree stage,
+  with about 17,500 buffers: a repair after global routing added 14,762 more
+  and overflowed the route, so the remaining misses are for the trees,
+  which reach the top's registers from 169 to 884 ps at SS.
 - Scan-mode timing before commit 5c6722a held `scan_en` at 1, which leaves
   every gated register untimed (the clock gate's unconditional arc is taken
   as a default and disabled); scan-mode figures in records before
@@ -124,7 +132,7 @@ It runs `signoff run --only lock,design,bench` on both levels, the partition
 through global placement with its own checks and signoff's early run, and
 the top's synthesis with signoff's early run on the netlist. Other targets:
 `make LEVEL-STAGE` (for example `make rcu_port-place`), `make check-NAME`
-for the own checks, and `make -k signoff`, which builds both levels to GDS
+for the own checks, `make rcu_top-check` for the top's floorplan targets, and `make -k signoff`, which builds both levels to GDS
 with the partition's views and runs signoff and the own checks on each.
 
 Tools needed: `signoff` (the project's sign-off), OpenROAD-flow-scripts with
