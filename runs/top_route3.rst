@@ -232,3 +232,20 @@ path that the partition's view hides: pool read data into
 -37.1 ps at FF (``u_strm1_fanout.gen_stage[1].skid_valid``) against
 signoff's -22.3 ps. Both stay in the slack row of
 the pending list.
+
+Left for the next runs
+----------------------
+
+- The ring return: the line of ``flow/rcu_top/ring_return.tcl`` (15 locked
+  BUFx8 a bit) sets the worst functional path; stronger repeaters or a
+  shorter pitch, placed with the line, are the flow's lever.
+- Scan hold and port skew: the first flops behind the stream and scan
+  inputs hang on trees that reach them up to 300 ps after the mean; they
+  need a branch of their own near the mean arrival rather than buffers.
+- Set B's tree: its leaf buffers' inputs carry 0.44 ns of slew and its
+  sinks spread over 400 ps; the same tree moved by 200 ps when the SRAM
+  stack gap changed the placement.
+- Static drop: the worst VSS nodes are the rows just under the SRAM band
+  (y 201.4 um), where the clock leaf buffers of the set trees stand.
+- The four SRAM pin markers need the stack gap, once the tree stage holds
+  with it.

@@ -46,7 +46,7 @@ parasitics or interim partition views.
 | re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload); case `hibpp` 795.7 over its two-line window | bench, commit 8a572b6, `runs/hibpp_rate.rst` |
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
 | partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
-| top cells | about 15,000 (estimate) | 22,685 | `runs/port_place_ci.rst` |
+| top cells | about 15,000 (estimate) | 23,331 after synthesis; 46,838 routed, with trees, repair and hold buffers | signoff size and `runs/top_route3.rst` |
 | partition on synthesis 6059417 | to GDS and sign-off | routed (2 detailed-route violations after the 14-pass limit), filled, GDS, LEF and Liberty at three corners; whole signoff run: 15 checks pass, fails routing (the 2), gatesim (the hibpp miss), electrical (slew), size | `runs/port_signoff.rst`, flow 1f6d765 |
 | partition setup at sign-off | 0 | +6.3 ps func at SS; scan +1,369.7 ps | same |
 | partition hold at SS and FF | 0 | +7.7 ps at FF in both modes | same |
@@ -59,8 +59,8 @@ parasitics or interim partition views.
 | top slew | 0.32 ns | 17 pins over at SS, all clock leaf buffer inputs of one set tree (0.439 ns) | same |
 | top routing, DRC, LVS | 0 | 4 routing violations (M4 spacing at the abutted rate-buffer SRAMs' pins); signoff drc (444 of 2,220 windows) and lvs pass | same |
 | top port-register skew | within 62.5 ps of the mean | 132 ps at SS | same |
-| partition outline | square, 58% | 157.68 um, 58.3% placed, 68% after the tree and repair | `runs/port_route.rst` |
-| top outline | about 2:1, channels at most 12 um | 706 x 288 um (2.45:1) in the runs; 731.9 x 294.5 um (2.49:1) derived for the frozen RTL | `runs/top_place_views.rst`, specification |
+| partition outline | square, 58% | 164.16 um square; 66.4% of the core routed (signoff placement) | `runs/port_signoff.rst` |
+| top outline | about 2:1, channels at most 12 um | 731.92 x 294.48 um (2.49:1, fails `make rcu_top-check`); partition channels 9.6 um, SRAM channels 12 and 10 um | `runs/top_route3.rst` |
 | top core_clk insertion, gate window | 590 ps, 40 ps | 169.4 to 884.0 ps at SS, 94.7 to 587.7 ps at FF (routed, own clock report); set gates 0.0 ps apart | `runs/top_route3.rst` |
 | static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: VDD passes, 3.60% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route3.rst` |
 | SLVT share | at most 25% | 10.02% (rcu_port routed), 9.96% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route3.rst` |
