@@ -123,3 +123,14 @@ routed partition of ``runs/port_signoff.rst`` (its ``6_final`` views):
      - ``CHECK xprop PASS control_outputs 21 unknown 0 cycles 400``
    * - slvt
      - ``CHECK slvt PASS slvt_pct 10.02 limit 25 slvt 12561 cells 125343``
+
+Idle power on the routed levels (``make check-power_ratio``, typical
+corner, each level's final views and SPEF; the third routed top of
+``runs/top_route3.rst``)::
+
+  CHECK power_ratio FAIL ratio_pct 32.8 limit 18 idle_mw 19.877 full_mw 60.656 estimate registers_annotated   (four partitions)
+  CHECK power_ratio FAIL ratio_pct 33.9 limit 18 idle_mw 24.505 full_mw 72.376 estimate registers_annotated   (top with them)
+
+Against the placement estimate above (31.5% and 30.3%), the routed
+parasitics raise the idle share a little: the clock network, which runs at
+full rate in passthrough, gains more from the routed wires than the logic.

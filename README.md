@@ -64,7 +64,7 @@ parasitics or interim partition views.
 | top core_clk insertion, gate window | 590 ps, 40 ps | 169.4 to 884.0 ps at SS, 94.7 to 587.7 ps at FF (routed, own clock report); set gates 0.0 ps apart | `runs/top_route3.rst` |
 | static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: VDD passes, 3.60% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route3.rst` |
 | SLVT share | at most 25% | 10.02% (rcu_port routed), 9.96% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route3.rst` |
-| idle standard-cell power | at most 18% of full load | 31.5% (estimate, placement parasitics) | `make check-power_ratio` |
+| idle standard-cell power | at most 18% of full load | 32.8% (four routed partitions), 33.9% (routed top with them) | `runs/own_checks.rst` |
 | scan shift, every chain | flush through | pass, 8 chains of 2,363 flops at most (routed partition); 8 chains of up to 10,181 flops through the routed top and its four partitions | `runs/own_checks.rst`, `runs/top_route3.rst` |
 | control outputs after reset | never unknown | pass (routed partition, routed top) | same |
 
@@ -94,7 +94,7 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 - Partition size over the size check, and the top outline at 2.49:1.
 - YCbCr sources (`convert_rgb` = 0) are refused, not coded.
 - Clock trees over their insertion and skew limits at both levels; idle
-  power at about 31% of full load.
+  power at about 33% of full load on the routed levels.
 - The partition (`runs/port_signoff.rst`, `runs/port_eco.rst`): two
   detailed-route violations under the M5 stripes and 46 pins over the slew
   limit, all loads of one 116-load select net whose slew is the wire's.
