@@ -7,8 +7,8 @@ stage, since no final database existed yet: the partition's
 gate still an ICGx1) and the top's ``3_place`` on interim partition views.
 Netlists were written from those databases with ``write_verilog``. Scan
 shift, xprop and SLVT were run again on the routed partition's final views
-(``runs/port_route.rst``); the top's figures and the power ratio are still to
-be taken on routed levels.
+(``runs/port_route.rst``); the sections at the end take every check again
+on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,6 @@ corner, each level's final views and SPEF; the third routed top of
   CHECK power_ratio FAIL ratio_pct 32.8 limit 18 idle_mw 19.877 full_mw 60.656 estimate registers_annotated   (four partitions)
   CHECK power_ratio FAIL ratio_pct 33.9 limit 18 idle_mw 24.505 full_mw 72.376 estimate registers_annotated   (top with them)
 
-Against the placement estimate above (31.5% and 30.3%), the routed
-parasitics raise the idle share a little: the clock network, which runs at
-full rate in passthrough, gains more from the routed wires than the logic.
+Against the placement estimate above (31.5% and 30.3%) the routed views
+raise the idle share by 1.3 and 3.6 points; the difference was not broken
+down by net class.
