@@ -83,6 +83,10 @@ Closed:
 - Constraints of both levels in both modes; flows with own floorplan, pin,
   grid, scan, clock-tree and ECO scripts; the project's own checks in
   `checks/`.
+- Both levels routed and streamed to GDS, each with a whole signoff run in
+  both modes at every corner; the own checks (scan shift, unknowns after
+  reset, SLVT share, idle power, flat timing, clock report, floorplan) run
+  on the routed levels, with their misses listed below.
 
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
