@@ -21,8 +21,8 @@ From commit 1487e66, with the stage hook of commit 09bca22:
   ``scan_end_buf_1`` fed from ``scan_end_0`` the read stopped with
   ``chain end scan_end_0 reaches 2 endpoints ({scan_out[1]} {scan_out[0]})``.
   D and SI take the same net, and the timer checks SI although SE is tied
-  low, so both pins are named. These 14 endpoints were the second route's
-  only functional setup misses (-147.9 ps at SS).
+  low, so both pins are named. These were the second route's worst
+  functional setup misses (-147.9 ps at SS; 14 endpoints missed in all).
 - **Trunk rule.** The kit's deck allows only odd multiples of the minimum
   width across an M4 to M7 wire (``M6.W.3``: "M6 vertical width may not be
   an even integer multiple of its minimum width"), so the planned double
@@ -31,8 +31,8 @@ From commit 1487e66, with the stage hook of commit 09bca22:
   M7 (``flow/rcu_top/grt.tcl``).
 - **Slew margin.** The second route had 186 pins over the 0.32 ns slew
   limit at SS, worst ``_18697_/Y`` at 0.487 ns, an OA21x2 of the pool's
-  read-data mux driving ``u_port0/lb_enc_rdata[15]`` from 258 um east of
-  the partition. The flow's own extraction of that routed database, read
+  read-data mux driving ``u_port0/lb_enc_rdata[15]`` from 71 um east of
+  that partition's east edge. The flow's own extraction of that routed database, read
   with the flow's constraints, gives the same 0.487 ns, so the repair after
   global routing, which passed these nets with a 10% margin, worked on an
   estimate that fell short of the routed wires. It now keeps 30%.
