@@ -34,10 +34,10 @@ lib = { slow = "$port_views/rcu_port_slow.lib", typical = "$port_views/rcu_port_
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port0/scan_in" = 0, "u_port1/scan_in" = 0, "u_port2/scan_in" = 0, "u_port3/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, the top's chains and the lockup latches between the top and the partitions are added after synthesis"
+reason = "scan flops, the top's chains and the lockup latches between the top and the partitions are added after synthesis; the partitions' scan inputs feed only scan flops whose SE is held at 0 here, and the partition's own equiv and rtl runs prove its outputs independent of them"
 
 [[allow]]
 what = "latch"
@@ -45,6 +45,13 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees"
 
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+modes = ["func"]
+reason = "the core reset enters each partition directly and is synchronized inside by its own rcu_reset_sync, which the partition's own run checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]

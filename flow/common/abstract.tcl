@@ -12,6 +12,11 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::env(RCU_TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_sdc $::env(RCU_SDC)
+# The reset synchronizers' scan bypass is held off: left free, the view
+# gets arcs from core_rst_n and port_rst_n straight to strm_ready,
+# ring_out_valid and tx_valid, which exist only in scan shift, where the
+# top holds every reset released.
+set_case_analysis 0 [get_ports scan_mode]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
