@@ -39,10 +39,12 @@ CI_TARGETS :=
 include $(wildcard flow/*/rules.mk)
 include $(wildcard checks/rules.mk)
 
+# Coverage has run since the RTL freeze. Mutants join once every bench run
+# passes.
 .PHONY: ci-bench
 ci-bench:
 	set -e; for config in $(filter-out %.limits.toml,$(wildcard signoff/*.toml)); do \
-	  signoff run $$config --only lock,design,bench; \
+	  signoff run $$config --only lock,design,bench,coverage; \
 	done
 
 ci: ci-bench $(CI_TARGETS)

@@ -84,6 +84,13 @@ set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 # The partitions synchronize their own resets behind these pins.
 set_max_delay 1250 -ignore_clock_latency -to [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
+if {$mode_pins_free} {
+  # With scan_mode free in the flow, the resets also reach the outputs
+  # through the reset synchronizers' scan bypass, which functional mode never
+  # selects, and the bound above then meets the outputs' external delay
+  # (ring_rst_n to ring_out_valid, -6,908 ps), on which setup repair stops.
+  set_false_path -from $reset_ports -to [all_outputs]
+}
 # Asserting core_rst_n clears each partition's core reset synchronizer at
 # once, and the ring node gates its output valid with that reset, so the
 # partition's timing view has an arc from core_rst_n to ring_out_valid. The

@@ -111,6 +111,10 @@ export RCU_MAX_BUFFER_PERCENT = 60
 # Hold in scan shift is repaired under the scan constraints before the
 # functional repair.
 export RCU_SCAN_HOLD_REPAIR = 1
+# Setup repair keeps every buffer in place: it does not see scan mode, and
+# at global routing it took out part of the scan-mode hold buffers that the
+# tree stage had put on the stream and scan inputs.
+export SKIP_BUFFER_REMOVAL = 1
 
 # ELECTRICAL
 # Slew and load are repaired 10% inside the Liberty limits, since routed

@@ -23,8 +23,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # SRAM MACROS
 # The macros' rails are horizontal on M4 across their whole width, so M5
 # straps over each macro pick them up and carry the current to M6.
+# The core straps stop at the halo less their spacing. With a 1.0 um halo,
+# as wide as the rows' own, the M5 straps ended at y 201.392 um, 20 nm short
+# of the via to the last VSS rail under the band, which then took its
+# current along M1 and M2 from beyond the band's ends (3.60% static drop).
 define_pdn_grid -name sram -macro -cells {fakeram7_256x256 fakeram_256x64} \
-  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

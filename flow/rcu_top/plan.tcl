@@ -187,6 +187,12 @@ set ::plan(sink_ps) 540
 if {[info exists ::env(RCU_PARTITION_CORE_PS)] && $::env(RCU_PARTITION_CORE_PS) ne ""} {
   set ::plan(sink_ps) [expr {round($::plan(partition_pin_ps) + 1.05 * $::env(RCU_PARTITION_CORE_PS))}]
 }
+# The register tree runs from the routing band up over the SRAM band to the
+# stream registers in the north strip. On the third routed top it came out
+# 31 to 130 ps later than the tree stage's estimate, while the set trees
+# came out 33 to 50 ps earlier (runs/top_route4.rst), so its head is padded
+# to a target this much earlier.
+set ::plan(register_tree_lead) 60
 set ::plan(trunk_master) BUFx12f_ASAP7_75t_L
 set ::plan(pad_master) BUFx4_ASAP7_75t_L
 set ::plan(tree_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -48,10 +48,20 @@ proc arrival_range {pins} {
   return [list $earliest $latest]
 }
 
-# Middle of the arrival range, which padding brings to the target.
+# Middle of the arrival range.
 proc arrival_middle {pins} {
   lassign [arrival_range $pins] earliest latest
   return [expr {($earliest + $latest) / 2}]
+}
+
+# Mean arrival, which padding brings to the target, since the port budgets
+# and the port-register skew count from it.
+proc arrival_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [plan_clock_arrival [list $pin]]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
 # The cell behind a chain of buffers and inverters, found from its last one.
@@ -202,7 +212,7 @@ foreach entry $::trunk_macros {
 
 # TREE DELAYS
 # The register tree and each set tree are padded at their heads until the
-# middle of their sinks' arrivals reaches the target. A fine-grained gate's
+# mean of their sinks' arrivals reaches the target. A fine-grained gate's
 # branch that still arrives early is then padded below its gate.
 set heads [list [$block findNet [$::register_tap getName]]]
 foreach gate $set_gates {
@@ -212,7 +222,11 @@ foreach head $heads {
   set sinks {}
   set gate_nets {}
   tree_sinks $head sinks gate_nets
-  plan_pad_net [$head getName] $sinks $::plan(sink_ps) [driver_location $head] arrival_middle
+  set target $::plan(sink_ps)
+  if {[$head getName] eq [$::register_tap getName]} {
+    set target [expr {$target - $::plan(register_tree_lead)}]
+  }
+  plan_pad_net [$head getName] $sinks $target [driver_location $head] arrival_mean
 
   foreach gate_net $gate_nets {
     set branch_sinks {}
@@ -221,7 +235,7 @@ foreach head $heads {
     if {[llength $branch_sinks] == 0} {
       continue
     }
-    set early_target [expr {$::plan(sink_ps) - 30}]
+    set early_target [expr {$target - 30}]
     if {[plan_clock_arrival $branch_sinks] < $early_target} {
       plan_pad_net [$gate_net getName] $branch_sinks $early_target [driver_location $gate_net]
     }
@@ -229,8 +243,48 @@ foreach head $heads {
 
   estimate_parasitics -placement
   lassign [arrival_range $sinks] earliest latest
-  utl::info FLW 44 [format "tree under %s: %d sinks from %.1f to %.1f ps" [$head getName] [llength $sinks] $earliest $latest]
+  utl::info FLW 44 [format "tree under %s: %d sinks from %.1f to %.1f ps, mean %.1f" [$head getName] [llength $sinks] \
+    $earliest $latest [arrival_mean $sinks]]
 }
+
+# RING RETURN CAPTURE
+# The ring comes back from the east partition through about 800 um of
+# locked repeaters, and the bridge registers that take it missed setup by
+# 63 ps at SS on the register tree (runs/top_route3.rst). Their clock is
+# taken off the tree's leaves onto a branch of its own and delayed by
+# ring_capture_lag. The paths these registers launch had over 900 ps of
+# slack, and the return itself holds by several hundred picoseconds.
+set ring_capture_lag 150
+set capture_pins [get_pins -quiet {u_ring_bridge.core_in_*/CLK}]
+if {[llength $capture_pins] != 18} {
+  utl::error FLW 48 "ring return capture: [llength $capture_pins] clock pins, 18 expected"
+}
+set capture_groups [dict create]
+foreach pin $capture_pins {
+  dict lappend capture_groups [[sta::sta_to_db_pin $pin] getNet] $pin
+}
+set branch 0
+dict for {leaf_net pins} $capture_groups {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + double($pin_x) / $dbu / [llength $pins]}]
+    set y [expr {$y + double($pin_y) / $dbu / [llength $pins]}]
+  }
+  set target [expr {round([plan_clock_arrival $pins] + $ring_capture_lag)}]
+  set name ring_capture_clock_$branch
+  insert_buffer -buffer_cell $::plan(pad_master) -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name $name
+  set branch_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  if {$branch_net eq $leaf_net} {
+    utl::error FLW 50 "ring return capture: no branch in front of [$leaf_net getName]"
+  }
+  plan_pad_net [$branch_net getName] $pins $target [list $x $y]
+  incr branch
+}
+estimate_parasitics -placement
+utl::info FLW 49 [format "ring return capture: %d branches, registers at %.1f ps" $branch [plan_clock_arrival $capture_pins]]
 
 # SCAN CLOCK BRANCHES
 # In shift every register of the top and the partitions takes scan_clk, so

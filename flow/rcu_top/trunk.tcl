@@ -201,5 +201,5 @@ foreach iterm $ring_root {
   }
 }
 utl::info FLW 39 "tree builder gets [llength $tree_nets] nets"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
   -distance_between_buffers 150 -buf_list $::plan(tree_buffers) -clk_nets [join $tree_nets]]
