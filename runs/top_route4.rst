@@ -78,6 +78,32 @@ routed database with its SPEF:
   band. The top's tree builder ran without its long-wire repair, which the
   partition's flow uses.
 
+Crossings, equiv and rtl on the third route
+-------------------------------------------
+
+These three checks were run again on the third routed top (its database
+unchanged) after commit 1f5a4c7:
+
+- The crossings check had found ``core_rst_n`` at the enable pins of 300
+  clock gates. The path ran through the partition's Liberty view: its arcs
+  from ``core_rst_n`` to ``strm_ready`` and ``ring_out_valid`` (and
+  ``port_rst_n`` to ``tx_valid``) are the reset synchronizers' scan bypass,
+  which the view kept because ``scan_mode`` was free when it was written,
+  and from ``strm_ready`` the path went on into the stream fan-out's gate
+  enables. Written with ``scan_mode`` held at 0, the views lose exactly
+  these ten arcs (871 timing groups to 861 in the slow view). The raw reset
+  then reaches only the partitions' ``core_rst_n`` pins, which a crossing
+  entry of their own names, and the check passes::
+
+    FAIL  crossings    11 of 12 items passed, 47 s
+            fail pending/*: nothing fails under the pending row rcu_top:crossings: remove the row
+
+- equiv and rtl had found the 32 partition scan inputs, which the top's
+  chains and lockup latches drive after scan insertion. Held at 0 with
+  ``scan_en`` (they feed only scan flops whose SE is then 0, and the
+  partition's own equiv and rtl runs prove its outputs independent of
+  them), both pass, in 39 s and 42 s against 720 s and 761 s before.
+
 Changes
 -------
 

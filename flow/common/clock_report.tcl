@@ -85,6 +85,21 @@ foreach {clock_name cap skew_limit} $::env(CLOCK_LIMITS) {
   }
 }
 
+# TRUNK
+# Arrival at every trunk, tap and tap pad buffer's output and at each
+# hardened partition's clock pin: the measured latency of each branch.
+foreach inst [get_cells -quiet {clock_trunk_* clock_tap_*}] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    puts [format "BRANCH %s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+foreach inst [get_cells -quiet *] {
+  if {[get_property $inst ref_name] eq "rcu_port"} {
+    set pin [get_pins [get_full_name $inst]/core_clk]
+    puts [format "BRANCH %s %.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+
 # REGIONAL GATES
 # Engine and set gates are the cells named *u_icg under a clock gate wrapper.
 # Their clock pins must arrive within GATE_WINDOW ps of each other.

@@ -90,3 +90,16 @@ rcu_top-clock-report:
 rcu_top-routed-image:
 	IMAGE_GDS=$(call results,rcu_top)/6_final.gds IMAGE_PNG=runs/rcu_top_routed.png \
 	  klayout -b -r flow/rcu_top/routed_image.py
+
+# ECO
+# The routed database's last hold and setup misses, repaired on extracted
+# parasitics in both modes and routed again. The detailed router starts
+# every run with its full passes, so the round takes about as long as the
+# route itself, and it stops after the same 12 passes.
+.PHONY: rcu_top-final
+rcu_top-final:
+	$(call orfs,rcu_top) $(call results,rcu_top)/5_route.odb $(call results,rcu_top)/5_route.sdc
+	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12
+	$(call orfs,rcu_top) finish
+rcu_top-finish: rcu_top-final

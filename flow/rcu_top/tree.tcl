@@ -421,7 +421,12 @@ while {1} {
   set register_root [[$load_inst findITerm Y] getNet]
 }
 lassign [driver_location $register_root] root_x root_y
-utl::info FLW 47 "scan branches taken from [$register_root getName]"
+# One buffer at the root drives every scan line, so that their wires stay
+# off the register tree, which was padded without them: hung on the root
+# directly, they added 92 ps to its last pad buffer on the tree stage's
+# estimate and 97 ps on the third routed top.
+set scan_root [trunk_buffer scan_branch_root $::plan(trunk_master) $root_x $root_y $register_root]
+utl::info FLW 47 "scan branches taken from [$register_root getName] through [$scan_root getName]"
 # The port clock muxes stand in the south strip under their partitions,
 # which block M1 to M6; the global router found no room for a line straight
 # over a partition (1,152 cells over, 288 under each of the four lines), so
@@ -431,7 +436,7 @@ lassign [plan_master_size $::plan(partition_master)] partition_width
 foreach root {u_ring_clock_mux u_port0_clock_mux u_port1_clock_mux u_port2_clock_mux u_port3_clock_mux} {
   set scan_input [[$block findInst $root.u_mux] findITerm B1]
   $scan_input disconnect
-  $scan_input connect $register_root
+  $scan_input connect $scan_root
   if {[regexp {^u_port(\d)_clock_mux$} $root -> index]} {
     lassign [plan_partition_origin $index] origin_x
     lassign [[[$block findInst $root.u_mux] findITerm Y] getAvgXY] found mux_x mux_y

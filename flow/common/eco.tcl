@@ -238,7 +238,8 @@ if {$repaired > 0 || [llength $markers] > 0} {
   # A pin without an access point (DRT-1231) can stop the router on a net
   # that was not touched: that net's wires are destroyed as well, and the
   # route runs again, at most three times.
-  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  set passes [expr {[info exists ::env(ECO_ROUTE_PASSES)] ? $::env(ECO_ROUTE_PASSES) : 64}]
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $passes -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route {*}$drt_args} message]} {
       break
