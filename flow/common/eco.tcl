@@ -235,6 +235,29 @@ if {$repaired > 0 || [llength $markers] > 0} {
   # the first round; the detailed router, which works on the real tracks,
   # takes the few overflowing edges.
   global_route -end_incremental -allow_congestion
+  # The installed detailed router rips up and routes every net again in its
+  # first passes. With the old wires left in place it read the third routed
+  # top at 541,317 violations a fifth of the way through its first pass
+  # (14,082 after the whole first pass of the route itself). With
+  # ECO_REROUTE_ALL the old wires go, and the round routes the block again
+  # from its guides, which every net keeps in the routed database.
+  if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$pins > 1 && [llength [$net getGuides]] == 0} {
+        utl::error FLW 871 "eco: net [$net getName] has no route guide"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::info FLW 870 "eco: wires of all $destroyed routed nets removed"
+  }
   # A pin without an access point (DRT-1231) can stop the router on a net
   # that was not touched: that net's wires are destroyed as well, and the
   # route runs again, at most three times.

@@ -93,13 +93,12 @@ rcu_top-routed-image:
 
 # ECO
 # The routed database's last hold and setup misses, repaired on extracted
-# parasitics in both modes and routed again. The detailed router starts
-# every run with its full passes, so the round takes about as long as the
-# route itself, and it stops after the same 12 passes.
+# parasitics in both modes, and the block routed again from its guides in
+# at most the same 12 passes as the route itself.
 .PHONY: rcu_top-final
 rcu_top-final:
 	$(call orfs,rcu_top) $(call results,rcu_top)/5_route.odb $(call results,rcu_top)/5_route.sdc
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12 ECO_REROUTE_ALL=1
 	$(call orfs,rcu_top) finish
 rcu_top-finish: rcu_top-final
