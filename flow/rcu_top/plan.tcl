@@ -193,6 +193,10 @@ if {[info exists ::env(RCU_PARTITION_CORE_PS)] && $::env(RCU_PARTITION_CORE_PS) 
 # came out 33 to 50 ps earlier (runs/top_route4.rst), so its head is padded
 # to a target this much earlier.
 set ::plan(register_tree_lead) 60
+# The stream registers' tree is padded to a target earlier by the set
+# trees' own shift after routing, since those trees hold most of the
+# registers and so set the mean that the port registers are held to.
+set ::plan(stream_tree_lead) 40
 set ::plan(trunk_master) BUFx12f_ASAP7_75t_L
 set ::plan(pad_master) BUFx4_ASAP7_75t_L
 set ::plan(tree_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -214,7 +214,7 @@ foreach entry $::trunk_macros {
 # The register tree and each set tree are padded at their heads until the
 # mean of their sinks' arrivals reaches the target. A fine-grained gate's
 # branch that still arrives early is then padded below its gate.
-set heads [list [$block findNet [$::register_tap getName]]]
+set heads [list [$block findNet [$::register_tap getName]] [$block findNet [$::stream_tap getName]]]
 foreach gate $set_gates {
   lappend heads [[$gate findITerm GCLK] getNet]
 }
@@ -225,6 +225,8 @@ foreach head $heads {
   set target $::plan(sink_ps)
   if {[$head getName] eq [$::register_tap getName]} {
     set target [expr {$target - $::plan(register_tree_lead)}]
+  } elseif {[$head getName] eq [$::stream_tap getName]} {
+    set target [expr {$target - $::plan(stream_tree_lead)}]
   }
   plan_pad_net [$head getName] $sinks $target [driver_location $head] arrival_mean
 

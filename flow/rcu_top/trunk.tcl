@@ -129,12 +129,54 @@ dict set tap_nets [$set_tap getName] [list $gate_pins $::plan(set_gate_ps) [list
 
 # The top's own registers, latches and fine-grained gates hang on one tap
 # at the centre, from which the tree builder makes the register tree.
-set ::register_tap [trunk_buffer clock_tap_registers $::plan(trunk_master) $centre [expr {$trunk_y - 3.0}] $centre_net]
+# STREAM REGISTERS
+# The streams' first register stage is the top's port registers and lies in
+# the north strip across the die's width. On the register tree, which starts
+# in the routing band and climbs over the SRAM band, it arrived 95 ps after
+# the mean on the third routed top. It hangs on a tap of its own at the
+# trunk's root, just under the north strip: its flops, and the fine-grained
+# gates whose every register is one of them.
+proc stream_register {name} {
+  return [string match {u_strm*_fanout.gen_stage\[0\].*} [string map {\\ {}} $name]]
+}
+proc stream_gate {inst} {
+  set found 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![stream_register [[$iterm getInst] getName]]} {
+      return 0
+    }
+    incr found
+  }
+  return [expr {$found > 0}]
+}
+set stream_sinks {}
+set other_sinks {}
 foreach iterm $register_sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] ? [stream_gate $inst] : [stream_register [$inst getName]]} {
+    lappend stream_sinks $iterm
+  } else {
+    lappend other_sinks $iterm
+  }
+}
+if {[llength $stream_sinks] == 0} {
+  utl::error FLW 51 "no stream register found on the core clock root"
+}
+set ::stream_tap [trunk_buffer clock_tap_streams $::plan(trunk_master) $centre [expr {$sram_top + 4.0}] $spine]
+foreach iterm $stream_sinks {
+  $iterm disconnect
+  $iterm connect $::stream_tap
+}
+
+set ::register_tap [trunk_buffer clock_tap_registers $::plan(trunk_master) $centre [expr {$trunk_y - 3.0}] $centre_net]
+foreach iterm $other_sinks {
   $iterm disconnect
   $iterm connect $::register_tap
 }
-utl::info FLW 36 "trunk: [llength $partitions] partition taps, [llength $set_gates] set gates, [llength $register_sinks] register tree sinks, [llength $::trunk_macros] SRAM clock pins held back"
+utl::info FLW 36 "trunk: [llength $partitions] partition taps, [llength $set_gates] set gates, [llength $stream_sinks] stream tap sinks, [llength $other_sinks] register tree sinks, [llength $::trunk_macros] SRAM clock pins held back"
 
 # TRUNK RULE
 # Spine and branches get double width and double spacing on M6 and M7,
@@ -189,7 +231,7 @@ proc gated_nets {net} {
   }
   return $found
 }
-set tree_nets [gated_nets $::register_tap]
+set tree_nets [concat [gated_nets $::register_tap] [gated_nets $::stream_tap]]
 foreach gate $set_gates {
   lappend tree_nets {*}[gated_nets [[$gate findITerm GCLK] getNet]]
 }
