@@ -817,15 +817,28 @@ the M6 or M7 wire it lands on (V5.M6.AUX.2, for one), which the router's
 vias are only at the minimum width. The top's own registers and SRAM pins then have to meet the
 partitions' registers, not the plan's 490 to 590 ps, so their target is the
 partition pin plus the insertion that the partition's view gives, with the
-late derate (about 800 ps). Each port clock mux keeps its functional input
+late derate (about 720 ps). Each tree's head is padded until the mean
+arrival of its registers, not the middle of their range, reaches that
+target, since the port budgets and the port-register skew count from the
+mean. The top's registers hang on three kinds of tree. The set trees below
+the two set gates hold most of them and set the mean. The streams' first
+register stage, the top's port registers, lies in the north strip and hangs
+on a tap of its own at the trunk's root. Every other register hangs on the
+register tap in the routing band, whose tree climbs over the SRAM band. The
+register and stream trees are padded to targets 60 ps and 40 ps earlier
+than the set trees', which is how far each came out from the set trees
+after routing, measured on the third routed top. The bridge registers that
+take the ring's return from the east partition are clocked 150 ps later
+than their tree, on branches of their own, because the return crosses the
+die and the paths they launch have time to spare. Each port clock mux keeps its functional input
 short. Its scan branch is padded until the
 partition's port_clk pin arrives after its core_clk pin by the difference
 of the two insertions that the partition's view gives (with the late
 derate), which is the latency that the partition's scan constraints assume.
 scan_clk enters on the west edge and reaches the core clock mux through a
 line of repeaters. The ring and port clock muxes take their scan input from
-the root of the top's register tree, each through a line of repeaters of
-its own, so that in shift their trees follow the trunk at every corner; the
+the root of the top's register tree, through one buffer there and a line of
+repeaters each, so that in shift their trees follow the trunk at every corner; the
 port branches are then padded to the offset above, and the ring branch
 until the bridge's ring-side registers arrive with the top's core_clk
 registers. The bridge's crossings are same-clock paths in shift.

@@ -253,10 +253,12 @@ foreach head $heads {
 # The ring comes back from the east partition through about 800 um of
 # locked repeaters, and the bridge registers that take it missed setup by
 # 63 ps at SS on the register tree (runs/top_route3.rst). Their clock is
-# taken off the tree's leaves onto a branch of its own and delayed by
-# ring_capture_lag. The paths these registers launch had over 900 ps of
-# slack, and the return itself holds by several hundred picoseconds.
-set ring_capture_lag 150
+# taken off the tree's leaves onto branches of their own and padded to
+# ring_capture_lag after the set trees' target: a lag from their own tree
+# came to nothing once the register tree was moved 157 ps earlier. The paths
+# these registers launch had over 900 ps of slack, and the return itself
+# holds by several hundred picoseconds.
+set ring_capture_lag 120
 set capture_pins [get_pins -quiet {u_ring_bridge.core_in_*/CLK}]
 if {[llength $capture_pins] != 18} {
   utl::error FLW 48 "ring return capture: [llength $capture_pins] clock pins, 18 expected"
@@ -274,7 +276,7 @@ dict for {leaf_net pins} $capture_groups {
     set x [expr {$x + double($pin_x) / $dbu / [llength $pins]}]
     set y [expr {$y + double($pin_y) / $dbu / [llength $pins]}]
   }
-  set target [expr {round([plan_clock_arrival $pins] + $ring_capture_lag)}]
+  set target [expr {$::plan(sink_ps) + $ring_capture_lag}]
   set name ring_capture_clock_$branch
   insert_buffer -buffer_cell $::plan(pad_master) -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name $name
