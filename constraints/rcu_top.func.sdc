@@ -37,7 +37,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without a driver, because the hub's
+# own cells drive its pins there.
+if {![info exists ::env(RCU_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
@@ -76,9 +80,9 @@ set_output_delay {*}$core_outside -max $core_half [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
+set reset_ports [get_ports {core_rst_n ring_rst_n port*_rst_n}]
 # Resets are asserted asynchronously and released through a synchronizer in
 # each domain, so their pins get a bound instead of a clocked budget.
-set reset_ports [get_ports {core_rst_n ring_rst_n port*_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 # Reset release is resynchronized, so no hold relation to any clock exists.
 set_false_path -hold -from $reset_ports
@@ -91,17 +95,6 @@ if {$mode_pins_free} {
   # (ring_rst_n to ring_out_valid, -6,908 ps), on which setup repair stops.
   set_false_path -from $reset_ports -to [all_outputs]
 }
-# Asserting core_rst_n clears each partition's core reset synchronizer at
-# once, and the ring node gates its output valid with that reset, so the
-# partition's timing view has an arc from core_rst_n to ring_out_valid. The
-# arc carries only the assertion, which has no phase relation to core_clk,
-# so its timing against a core_clk edge means nothing: the registers that
-# sample it (the next node's input and the ring bridge's return register)
-# are cleared at every edge while the reset is held (at least 200 ns, 160
-# core_clk cycles, against the synchronizer's two stages). The release reaches ring_out_valid only
-# through the synchronizer's clocked stages, which are timed as core_clk
-# paths.
-set_false_path -setup -from [get_ports core_rst_n] -through [get_pins u_port*/ring_out_valid]
 
 # RING BRIDGE CROSSINGS
 # ring_clk and core_clk meet in the bridge's two-flop synchronizers and its

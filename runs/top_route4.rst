@@ -1,10 +1,10 @@
 Top routed a fourth time: trees on the mean, ring capture, grid at the band
 ===========================================================================
 
-``rcu_top`` built again from the placement (run A, in the main build folder
-on the placed database of ``runs/top_route3.rst``) and from synthesis (run
-B, a build folder of its own), with the changes that the third route's
-signoff run and its arrivals called for.
+``rcu_top`` built again five times from the tree stage on, each in a build
+folder of its own, with the changes that the third route's signoff run and
+its clock arrivals called for, and the routed ECO tried on the third route.
+Runs are named by letter below; run E is the one that went on to signoff.
 
 What the third route showed
 ---------------------------
@@ -115,9 +115,88 @@ Changes
   repair keeps the scan-mode hold buffers.
 - ``flow/rcu_top/tree.tcl``: heads padded until the mean arrival reaches
   the target; the register tree's target 60 ps earlier than the set trees'
-  (``plan(register_tree_lead)``, run B only); the ring return's 18 capture
-  registers taken off the tree's leaves onto branches of their own,
-  delayed by 150 ps.
-- ``flow/rcu_top/trunk.tcl``: the tree builder's ``-repair_clock_nets``.
-- ``flow/rcu_top/pdn.tcl``: SRAM grid halo 0.5 um (run B only, since the
-  grid is built at the floorplan).
+  (``plan(register_tree_lead)``); the ring return's 18 capture registers
+  taken off the tree's leaves onto branches of their own and delayed; the
+  scan lines to the ring and port clock muxes driven through one buffer at
+  the register tree's root.
+- ``flow/rcu_top/trunk.tcl``: the tree builder's ``-repair_clock_nets``; the
+  streams' first register stage on a tap of its own at the trunk's root.
+- ``flow/rcu_top/pdn.tcl``: SRAM grid halo 0.5 um.
+- ``flow/common/eco.tcl`` (moved from the partition's flow) with
+  ``make rcu_top-final``: the routed ECO, which now routes the whole block
+  again from its guides.
+
+The runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - start, changes
+     - after the tree (func setup, scan hold)
+     - global route (func setup / hold, scan hold)
+     - outcome
+   * - A
+     - third route's placement; views, mean padding, capture lag 150 ps on
+       its own tree, buffers kept, long-wire repair
+     - -6,908.6 ps (the flow-only reset path, whose exception came after
+       this stage had read the constraints), -31.8 ps; 16,401 scan hold
+       buffers (third route: 17,558, then 1,985 removed, -67.7 ps)
+     - -49.8 / +11.8 ps, -107.0 ps
+     - stopped after global routing
+   * - B
+     - synthesis again; grid halo 0.5 um, register tree lead 60 ps, the
+       flow-only reset exception
+     - 0.0 ps, -20.7 ps; 15,770 scan hold buffers
+     - -35.8 / +10.4 ps, -85.1 ps
+     - routed as the fall-back
+   * - C
+     - B's placement; scan lines through one buffer at the root
+     - -31.7 ps, -10.8 ps
+     - -107.3 / +14.5 ps, -152.3 ps
+     - stopped after global routing
+   * - D
+     - B's placement; C and the stream tap
+     - -49.6 ps (ring return), -24.2 ps
+     - -74.0 ps after repair (ring return)
+     - stopped during global routing
+   * - E
+     - B's placement; D and the capture padded to 120 ps after the set
+       trees' target
+     - 0.0 ps, -20.0 ps
+     - see below
+     - routed, signoff
+
+In B the stream inputs' scan hold misses stayed at the global route's
+estimate: the stream registers hung on the register tree, whose middle
+levels over the SRAM band took 92 to 105 ps a stage, and its root's last
+pad buffer took 44 ps with the scan lines on it. Taking the scan lines off
+the root (C) moved the register tree earlier, and the same deep levels
+(196 and 131 ps a stage at the global route's estimate) then put the
+stream ``ready_q`` and ``valid`` flops 150 ps late against the mean. D
+moved the streams' first stage onto a tap at the trunk's root: 490 sinks
+in the north strip, from 582 to 727 ps at the tree stage (mean 690 ps
+against a 683 ps target). With the register tree now 157 ps earlier, the
+ring capture registers' lag from their own tree no longer covered the
+return (-49.6 ps), so E pads them to a fixed 120 ps after the set trees'
+target.
+
+Routed ECO on the third route
+-----------------------------
+
+``flow/common/eco.tcl`` on a copy of the third route's routed database, 8
+threads. The repair found 2,429 scan-mode and 1,599 functional endpoints
+inside the 10 ps hold margin on the flow's extraction, and inserted no
+buffer (``RSZ-0064``; 48 and 60 cells resized); functional setup went from
+0.0 to +5.7 ps, functional hold stayed at -56.2 ps and scan hold moved from
+-85.2 to -74.1 ps with the new wires. With the old wires in place the
+detailed router read 541,317 violations at 20% of its first pass and was
+stopped; with every wire removed and the block routed again from its
+guides (``ECO_REROUTE_ALL``) it ran as the flow's own route does::
+
+  14,515  2,318  1,546  72  9  6  6  ...  4   violations after each pass
+
+and ended with the 4 SRAM pin markers after 12 passes. The round therefore
+works, but its repair added nothing on this database, and it was not run
+on run E.

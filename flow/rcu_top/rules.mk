@@ -102,3 +102,13 @@ rcu_top-final:
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12 ECO_REROUTE_ALL=1
 	$(call orfs,rcu_top) finish
 rcu_top-finish: rcu_top-final
+
+# ABSTRACT
+# The block's LEF and a Liberty view for each corner, each in a session of
+# its own, for the hub top.
+TOP_VIEWS := $(foreach corner,slow fast,$(call results,rcu_top)/rcu_top_$(corner).lib)
+.PHONY: rcu_top-abstract
+rcu_top-abstract: $(TOP_VIEWS)
+$(call results,rcu_top)/rcu_top_%.lib: rcu_top-finish
+	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$*
