@@ -8,8 +8,8 @@ specification.
 Outline and pins
 ----------------
 
-- The block is 706 x 288 um and routes up to M7. The current outline follows
-  the synthesized partitions and may still shrink with area work.
+- The block is 731.92 x 294.48 um and routes up to M7. The outline follows
+  the row of four partitions, each 164.16 um square.
 - Stream pins (``strmN_*``) and ``core_clk`` are on the north edge, each port's
   stream above its own partition, ``core_clk`` at the centre.
 - Link pins (``portN_tx_*``, ``portN_clk``, ``portN_rst_n``) are on the south
@@ -20,14 +20,74 @@ Outline and pins
 Clocks
 ------
 
-- core_clk runs at 800 MHz; its insertion delay from the pin is held to at
-  most 590 ps at every flop and SRAM clock pin, with 100 ps of skew. The hub
-  balances its own latency against this cap. The trunk and the measured
-  latency of each branch come with the clock-tree work and are not measured
-  yet.
+- core_clk runs at 800 MHz. The specification holds its insertion delay
+  from the pin to at most 590 ps at every flop and SRAM clock pin, with 100
+  ps of skew, and the hub balances its own latency against that cap. The
+  block does not meet it yet: on the routed top of ``runs/top_route4.rst``
+  (run E) its registers and SRAM pins see core_clk from 172.2 to 937.0 ps at
+  SS (mean 695.1 ps) and from 95.8 to 597.0 ps at FF, the partitions'
+  registers lie about 490 ps behind their pins, and the port registers'
+  mean arrival is what the interface budgets below count from.
 - Each port clock is asynchronous, 100 to 625 MHz, with an insertion of at
   most 350 ps from the partition pin.
 - ring_clk is 50 MHz and asynchronous. scan_clk is used in scan shift only.
+
+Trunk
+-----
+
+The trunk runs from ``core_clk`` at the north pin through the root clock mux
+and ``clock_trunk_root`` down the centre on M7 to ``clock_trunk_centre`` in
+the routing band, then west and east on M6 to one branch buffer between
+each pair of partitions, and on to a tap buffer just above each partition's
+``core_clk`` pin. The set tap at the centre drives both set gates from one
+point, the register tap beside it drives the top's other registers, and the
+stream tap at the root drives the streams' first register stage in the north
+strip. Measured latency from the ``core_clk`` pin on the routed top of run E
+(own clock report on its extracted parasitics, slow and fast corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - SS (ps)
+     - FF (ps)
+     - plan at SS (ps)
+   * - ``clock_trunk_root`` output
+     - 71.0
+     - 36.7
+     - \-
+   * - ``clock_trunk_centre`` output
+     - 109.2
+     - 62.0
+     - \-
+   * - ``clock_trunk_west`` / ``clock_trunk_east`` outputs
+     - 221.6 / 191.9
+     - 138.4 / 120.1
+     - \-
+   * - ``u_port0/core_clk``, ``u_port1/core_clk``
+     - 270.6, 270.1
+     - 172.9, 172.3
+     - 250 to 270
+   * - ``u_port2/core_clk``, ``u_port3/core_clk``
+     - 246.3, 243.6
+     - 159.0, 156.6
+     - 250 to 270
+   * - set gates (``u_pool.u_set_a``, ``u_pool.u_set_b``), after four pad
+       buffers
+     - 270.5, 270.5
+     - 157.5, 157.5
+     - 265 to 295, within 40 of each other
+   * - register tap, after five pad buffers
+     - 312.8
+     - 173.0
+     - \-
+   * - stream tap, after ten pad buffers
+     - 346.4
+     - 196.6
+     - \-
+
+The east branch arrives 30 ps before the west one at SS, so the two eastern
+partition pins sit 4 to 6 ps under the planned window.
 
 Interface timing
 ----------------
@@ -71,5 +131,10 @@ Resets and modes
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, netlists, SPEF and the SDC of both modes are built by the
-Makefile once the levels are routed; they are not built yet.
+The Makefile builds them from a checkout. For each level it writes the GDS,
+the final netlist and SPEF (``make LEVEL-finish``) and takes the SDC of both
+modes from ``constraints/``. ``make rcu_port-abstract`` writes the
+partition's LEF and its Liberty views at the slow, fast and typical corners,
+and ``make rcu_top-abstract`` the block's LEF and its slow and fast Liberty
+views, each corner in a session of its own and with ``scan_mode`` held at 0.
+The block is not signed off; the open items are listed in the README.

@@ -244,6 +244,15 @@ estimates.
      - 60 edges one track over after the first global route; no congestion warning after the repairs
      - 4 after 12 passes (36 min, 16.7 GB), the SRAM pins; signoff drc passes (0 markers in the judged rules, 444 of 2,220 windows)
      - 731.92 x 294.48 um; 46,838 cells of the top's own
+   * - `top_route4`_
+     - rcu_top
+     - five tree-stage runs; B (synthesis again) and E (B's placement) routed (12-pass limit), filled, GDS; whole signoff run on E (flow 2b27748), partial on B; routed ECO round on the third route
+     - E: signoff func -29.8 (SS, 90 endpoints, stream inputs); B: -33.0 (1)
+     - E: func -841.8 (signoff, 90 endpoints)
+     - E: signoff func -4.9 (TT), -22.8 (FF, 156); scan -57.7 (SS, 5), -86.6 (FF, 235)
+     - no congestion warning after the repairs
+     - 4 after 12 passes on B (52 min, 6 threads) and E (48 min, 8 threads), the SRAM pins; ECO round on the third route 14,515 to 4
+     - 731.92 x 294.48 um; 48,205 cells of the top's own (E)
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -268,3 +277,4 @@ estimates.
 .. _port_eco: port_eco.rst
 .. _top_route: top_route.rst
 .. _top_route3: top_route3.rst
+.. _top_route4: top_route4.rst

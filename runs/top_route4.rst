@@ -165,7 +165,7 @@ The runs
      - B's placement; D and the capture padded to 120 ps after the set
        trees' target
      - 0.0 ps, -20.0 ps
-     - see below
+     - -21.2 / +13.2 ps, -86.6 ps
      - routed, signoff
 
 In B the stream inputs' scan hold misses stayed at the global route's
@@ -199,4 +199,121 @@ guides (``ECO_REROUTE_ALL``) it ran as the flow's own route does::
 
 and ended with the 4 SRAM pin markers after 12 passes. The round therefore
 works, but its repair added nothing on this database, and it was not run
-on run E.
+on run E. The repair is called without the buffer share that the tree stage
+gives it (``RCU_MAX_BUFFER_PERCENT``), which is the first thing to look at.
+
+Run E: route, finish and signoff
+--------------------------------
+
+Global route at 4 threads: setup repair on 364 endpoints (1,008 cells
+resized, +0.004 ps after), hold repair on 1,214 (3,233 buffers). Detailed
+route at 8 threads beside the signoff of run B, 47 min 47 s, 17.5 GB::
+
+  13,783  2,204  1,427  78  12  12  4  4  4  4  4  4
+
+The 4 left are the SRAM pin markers of every routed top. Fill, final
+report and GDS followed; the database was copied into the main build
+folder, and ``signoff run signoff/rcu_top.toml -j 6 --record`` ran on it
+(a first attempt at 8 jobs, beside run B's signoff and the own checks, was
+stopped by the kernel's out-of-memory handler).
+
+Slack by mode and corner (ns, worst endpoint; endpoints missing)::
+
+  func  setup  SS -0.0298 (90)   TT  pass        FF  pass
+  func  hold   SS  pass          TT -0.0049 (1)  FF -0.0228 (156)
+  scan  setup  SS  pass          TT  pass        FF  pass
+  scan  hold   SS -0.0577 (5)    TT -0.0738 (70) FF -0.0866 (235)
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - third route (``runs/top_route3.rst``)
+     - run B (partial signoff)
+     - run E
+   * - func setup, SS
+     - -63.2 ps, 2 endpoints (ring return)
+     - -33.0 ps, 1 (stream input)
+     - -29.8 ps, 90 (stream inputs)
+   * - func hold, SS / FF
+     - -8.9 / -22.3 ps
+     - pass / -8.8 ps (16)
+     - pass / -22.8 ps (156; 139 first to second stream stage)
+   * - scan hold, SS / FF
+     - -110.7 ps (97) / -107.6 ps (413)
+     - -54.0 ps (63) / -76.1 ps (435)
+     - -57.7 ps (5) / -86.6 ps (235)
+   * - slew over 0.32 ns
+     - 17 pins (set B's clock leaves)
+     - 5 pins (data)
+     - 2 pins (register tree, 0.332 ns)
+   * - port-register skew, SS
+     - 132 ps (353 of 572), stream registers late
+     - 125 ps (417 of 572), late
+     - 108 ps (211 of 572), early
+   * - clock slew at TT (limit 60 ps)
+     - 345 ps, 236 pins
+     - 171 ps, 221 pins
+     - 216 ps, 236 pins
+   * - static drop
+     - 3.60% VSS
+     - pass
+     - pass (VSS 1.38%, VDD 0.70%)
+   * - crossings, equiv, rtl, exceptions
+     - fail, fail, fail, pass
+     - pass, pass, pass, fail (the stale exception)
+     - pass
+   * - routing
+     - 4
+     - 4
+     - 4
+
+Own checks on run E's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan_shift
+     - ``CHECK scan_shift PASS chains 8 failing 0 flops 80148 longest 10181 lockups 34 cycles 20386 seed 1``
+   * - xprop
+     - ``CHECK xprop PASS control_outputs 18 unknown 0 cycles 400``
+   * - slvt
+     - ``CHECK slvt PASS slvt_pct 12.96 limit 25 slvt 6248 cells 48205``
+   * - power_ratio
+     - ``CHECK power_ratio FAIL ratio_pct 34.8 limit 18 idle_mw 25.392 full_mw 72.949``
+   * - flat_timing
+     - ``CHECK flat_timing FAIL sessions_failing 4 wns_setup_ps -43.7 wns_hold_ps -66.7``:
+       func slow setup -43.7 ps (TNS -2,627.8 ps), func fast hold -22.8 ps,
+       scan slow hold -47.4 ps, scan fast hold -66.7 ps
+   * - clock report, SS
+     - ``CLOCK core_clk sinks 6034 insertion_max 937.0 insertion_min 172.2 mean 695.1 skew 764.8``;
+       set gates at 270.5 ps, window 0.0 ps
+   * - clock report, FF
+     - ``CLOCK core_clk sinks 6034 insertion_max 597.0 insertion_min 95.8 mean 433.5 skew 501.2``
+   * - floorplan (``make rcu_top-check``)
+     - ``check_floorplan: 1 failures``, the 2.49:1 outline
+
+The trunk's measured latency per branch is in the integration notes. The
+stream tap's tree came out about 100 ps earlier after routing than at the
+tree stage, the opposite of the register tree's shift that its 40 ps lead
+was taken from: the stream registers now sit about 108 ps before the mean,
+which costs the stream inputs' setup (90 endpoints at up to -29.8 ps) and
+the hold from the first to the second stream stage at FF, while the scan
+hold misses at SS fell from 97 endpoints to 5. The clock leaf slews of set
+B's tree are gone with the tree builder's long-wire repair, and the static
+drop passes with the grid reaching the band's last rails.
+
+Left for the next runs
+----------------------
+
+- The stream tap's target: about 100 ps later than this run's, from the
+  shift measured here, which puts the stream registers near the mean and
+  relieves both the input setup and the first-to-second stage hold.
+- The east trunk branch arrives 30 ps before the west one, leaving the two
+  eastern partition pins 4 to 6 ps under the 250 ps floor.
+- The routed ECO's hold repair inserted no buffer on the third route; it
+  should get the tree stage's buffer share before it runs on a routed top.
+- The partition's routed ECO now routes the whole partition again, which
+  its own route took 3 h 45 min and 43 GB to do; it has not been run.
