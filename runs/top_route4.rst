@@ -47,8 +47,10 @@ routed database with its SPEF:
 
 - The tree stage padded each tree's head until the middle of its sinks'
   range reached the target (723 ps). The middle is not the mean: set A's
-  range ran from 572 to 859 ps, so its mean stood at 797 ps when its middle
-  read 716 ps, and set A ended 65 ps behind set B.
+  range ran from 572 to 859 ps and its middle read 716 ps when it was
+  padded, but its mean stood at 797 ps at the end of the stage, 65 ps behind
+  set B's. Run A below, padded to the mean on the same placement, ended the
+  stage with set A at 722.6 ps and set B at 726.4 ps.
 - After routing, the register tree (the stream stages in the north strip
   and the pool control, behind the SRAM band from the tap in the routing
   band) came out 31 to 130 ps later than its estimate, and the set trees 33
@@ -111,6 +113,10 @@ Changes
 - ``constraints/rcu_top.func.sdc``: in the flow only (mode pins free), the
   resets are false paths to the outputs, with the reason beside it. The
   signoff run holds ``scan_mode`` at 0, where the path does not exist.
+  The false path from ``core_rst_n`` through the partitions'
+  ``ring_out_valid`` pins, written for the views' bypass arc, goes with the
+  arc: on run B's signoff it matched no path and failed the exceptions
+  check, which passes without it (3 of 3).
 - ``flow/rcu_top/config.mk``: ``SKIP_BUFFER_REMOVAL = 1``, so that setup
   repair keeps the scan-mode hold buffers.
 - ``flow/rcu_top/tree.tcl``: heads padded until the mean arrival reaches
