@@ -223,6 +223,14 @@ folder, and ``signoff run signoff/rcu_top.toml -j 6 --record`` ran on it
 (a first attempt at 8 jobs, beside run B's signoff and the own checks, was
 stopped by the kernel's out-of-memory handler).
 
+The run ended ``SIGNOFF FAIL rcu_top``: 19 passed; failed ir, only
+because nothing failed under its pending row any more (the row is
+removed); open bench, coverage, mutants, gatesim, routing, slack, clocks,
+electrical and levels, each on its pending row. drc passed in 4,654 s (0
+markers in the judged rules, 444 of 2,220 windows; 183,357 in the 18 rules
+that the kit's stock blocks break too), lvs passed, and 16 figures went to
+``runs/signoff.csv``.
+
 Slack by mode and corner (ns, worst endpoint; endpoints missing)::
 
   func  setup  SS -0.0298 (90)   TT  pass        FF  pass

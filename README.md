@@ -24,16 +24,19 @@ levels are routed and streamed to GDS and have had a whole signoff run:
   `runs/port_signoff.rst`): timing, clocks, drc, lvs, ir, power,
   equivalence and the RTL comparison pass; two routing violations, slew on
   one select net, size and the bench's `hibpp` miss stay open. The routed
-  ECO that would mend them stops on the detailed router
-  (`runs/port_eco.rst`).
-- The top on the partition's views, GDS and LEF (flow of commit aec8990,
-  routed a third time from the tree database, `runs/top_route3.rst`): drc,
-  lvs, power, placement, structure, grid, macros, sdc, constraints and
-  exceptions pass; setup misses by 63.2 ps on the ring return from the east
-  partition, hold by 22.3 ps (func, FF) and 110.7 ps (scan, SS), and clock
-  leaf slew, clock skew and slew, static drop on VSS, 4 routing violations
-  at abutted SRAM pins, a reset-to-clock-gate crossing and the partitions'
-  rewired scan inputs (equiv, rtl) stay open.
+  ECO that would mend them now routes the whole partition again from its
+  guides, as long a job as its own route, and has not been run
+  (`runs/port_eco.rst`, `runs/top_route4.rst`).
+- The top on the partition's views, GDS and LEF (flow of commit 2b27748,
+  run E of `runs/top_route4.rst`, built again from synthesis, with
+  trees padded to their mean, a tap of its own for the stream registers and
+  the grid reaching the SRAM band's last rails): drc, lvs, ir, power,
+  crossings, equiv, rtl, exceptions, placement, structure, grid, macros,
+  sdc and constraints pass; setup misses by 29.8 ps on 90 stream inputs,
+  hold by 22.8 ps (func, FF) and 86.6 ps (scan, FF), two register tree
+  buffers are over the slew limit, port-register skew and clock slew fail
+  the clocks check, and 4 routing violations at abutted SRAM pins stay
+  open.
 
 ## Targets and results
 
@@ -46,26 +49,26 @@ parasitics or interim partition views.
 | re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload); case `hibpp` 795.7 over its two-line window | bench, commit 8a572b6, `runs/hibpp_rate.rst` |
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
 | partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
-| top cells | about 15,000 (estimate) | 23,331 after synthesis; 46,838 routed, with trees, repair and hold buffers | signoff size and `runs/top_route3.rst` |
+| top cells | about 15,000 (estimate) | 23,331 after synthesis; 48,205 routed, with trees, repair and hold buffers | signoff size and `runs/top_route4.rst` (run E) |
 | partition on synthesis 6059417 | to GDS and sign-off | routed (2 detailed-route violations after the 14-pass limit), filled, GDS, LEF and Liberty at three corners; whole signoff run: 15 checks pass, fails routing (the 2), gatesim (the hibpp miss), electrical (slew), size | `runs/port_signoff.rst`, flow 1f6d765 |
 | partition setup at sign-off | 0 | +6.3 ps func at SS; scan +1,369.7 ps | same |
 | partition hold at SS and FF | 0 | +7.7 ps at FF in both modes | same |
 | partition routing, DRC, LVS | 0 | 0 overflow; 2 routing violations (M3 and M4 spacing to the M5 stripes' via stacks); signoff drc and lvs pass | same |
 | partition port-register skew | within 62.5 ps of the mean | 41.8 ps at SS, 0 of 619 over; port_clk 2.3 ps | same |
 | partition power, workload at TT | \- | 16.49 mW (clock 7.90) | same |
-| top on the partition's views | to GDS and sign-off | routed (4 detailed-route violations after the 12-pass limit, at abutted SRAM pins), filled, GDS with the partitions merged; whole signoff run (see the list above) | `runs/top_route3.rst`, flow aec8990 |
-| top setup at sign-off | 0 | -63.2 ps func at SS (2 endpoints, the ring return from the east partition); flat timing -42.7 ps | same |
-| top hold at sign-off | 0 | func -8.9 ps at SS, -22.3 ps at FF; scan -110.7 ps at SS, -107.6 ps at FF (413 endpoints, stream and scan inputs' first flops) | same |
-| top slew | 0.32 ns | 17 pins over at SS, all clock leaf buffer inputs of one set tree (0.439 ns) | same |
-| top routing, DRC, LVS | 0 | 4 routing violations (M4 spacing at the abutted rate-buffer SRAMs' pins); signoff drc (444 of 2,220 windows) and lvs pass | same |
-| top port-register skew | within 62.5 ps of the mean | 132 ps at SS | same |
+| top on the partition's views | to GDS and sign-off | routed (4 detailed-route violations after the 12-pass limit, at abutted SRAM pins), filled, GDS with the partitions merged, LEF and Liberty at slow and fast; whole signoff run (see the list above) | `runs/top_route4.rst` (run E), flow 2b27748 |
+| top setup at sign-off | 0 | -29.8 ps func at SS (90 endpoints, stream inputs to their first stage), TNS -841.8 ps; flat timing -43.7 ps | same |
+| top hold at sign-off | 0 | func passes at SS, -4.9 ps at TT, -22.8 ps at FF (156 endpoints, 139 of them from the first to the second stream stage); scan -57.7 ps at SS (5), -86.6 ps at FF (235, scan and stream inputs' first flops) | same |
+| top slew | 0.32 ns | 2 pins over, inputs of two register tree buffers (0.332 ns at SS) | same |
+| top routing, DRC, LVS | 0 | 4 routing violations (M4 spacing at the abutted rate-buffer SRAMs' pins); signoff drc (0 markers in the judged rules, 444 of 2,220 windows) and lvs pass | same |
+| top port-register skew | within 62.5 ps of the mean | 107.8 ps at SS (the stream registers early; 132 ps late on the third route) | same |
 | partition outline | square, 58% | 164.16 um square; 66.4% of the core routed (signoff placement) | `runs/port_signoff.rst` |
-| top outline | about 2:1, channels at most 12 um | 731.92 x 294.48 um (2.49:1, fails `make rcu_top-check`); partition channels 9.6 um, SRAM channels 12 and 10 um | `runs/top_route3.rst` |
-| top core_clk insertion, gate window | 590 ps, 40 ps | 169.4 to 884.0 ps at SS, 94.7 to 587.7 ps at FF (routed, own clock report); set gates 0.0 ps apart | `runs/top_route3.rst` |
-| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: VDD passes, 3.60% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route3.rst` |
-| SLVT share | at most 25% | 10.02% (rcu_port routed), 9.96% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route3.rst` |
-| idle standard-cell power | at most 18% of full load | 32.8% (four routed partitions), 33.9% (routed top with them) | `runs/own_checks.rst` |
-| scan shift, every chain | flush through | pass, 8 chains of 2,363 flops at most (routed partition); 8 chains of up to 10,181 flops through the routed top and its four partitions | `runs/own_checks.rst`, `runs/top_route3.rst` |
+| top outline | about 2:1, channels at most 12 um | 731.92 x 294.48 um (2.49:1, fails `make rcu_top-check`); partition channels 9.6 um, SRAM channels 12 and 10 um | `runs/top_route4.rst` (run E) |
+| top core_clk insertion, gate window | 590 ps, 40 ps | 172.2 to 937.0 ps at SS, 95.8 to 597.0 ps at FF (routed, own clock report); set gates 0.0 ps apart; trunk latency per branch in `doc/integration.rst` | `runs/top_route4.rst` (run E) |
+| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: 0.70% VDD, 1.38% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route4.rst` (run E) |
+| SLVT share | at most 25% | 10.02% (rcu_port routed), 12.96% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route4.rst` (run E) |
+| idle standard-cell power | at most 18% of full load | 32.8% (four routed partitions), 34.8% (routed top with them) | `runs/own_checks.rst`, `runs/top_route4.rst` (run E) |
+| scan shift, every chain | flush through | pass, 8 chains of 2,363 flops at most (routed partition); 8 chains of up to 10,181 flops through the routed top and its four partitions | `runs/own_checks.rst`, `runs/top_route4.rst` (run E) |
 | control outputs after reset | never unknown | pass (routed partition, routed top) | same |
 
 ## Closed and open
@@ -87,6 +90,10 @@ Closed:
   both modes at every corner; the own checks (scan shift, unknowns after
   reset, SLVT share, idle power, flat timing, clock report, floorplan) run
   on the routed levels, with their misses listed below.
+- On the routed top (run E): static drop, crossings, equivalence, the RTL
+  comparison and the exceptions check pass; its LEF and Liberty views are
+  written for the hub, and the trunk's measured latency per branch is in
+  `doc/integration.rst`.
 
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
@@ -102,25 +109,23 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 - The partition (`runs/port_signoff.rst`, `runs/port_eco.rst`): two
   detailed-route violations under the M5 stripes and 46 pins over the slew
   limit, all loads of one 116-load select net whose slew is the wire's.
-  Both need new wires, and the detailed router, given the routed database
-  back, reports violations on nets it was not asked to route (3.4 million
-  after one pass of the ECO round, at about 42 GB), so the routed ECO
-  (`flow/rcu_port/eco.tcl`) has not completed. Size.
-- The top (`runs/top_route3.rst`, whole signoff run on the third routed
-  top): setup -63.2 ps on the ring return's repeater line from the east
-  partition; hold -22.3 ps (func, FF) and -110.7 ps (scan, SS, the stream
-  and scan inputs against first flops clocked up to 300 ps after the mean);
-  17 clock leaf buffer inputs of set B's tree over the slew limit; port
-  skew 132 ps and clock slew 345 ps at TT; static drop 3.60% on VSS under
-  the SRAM band's south edge; 4 routing violations between the abutted
-  rate-buffer SRAMs' pins and obstructions (a 0.48 um gap made the tree
-  stage fail and was taken out); core_rst_n reaching 300 clock gate
-  enables (crossings); the partitions' scan inputs, rewired by scan
-  insertion, reported by equiv and rtl. The outline is 2.49:1
-  (`make rcu_top-check`). Scan hold is repaired only at the tree stage,
-  with about 17,500 buffers: a repair after global routing added 14,762 more
-  and overflowed the route, so the remaining misses are for the trees,
-  which reach the top's registers from 169 to 884 ps at SS.
+  Both need new wires. The installed detailed router rips up and routes
+  every net again in its first passes, so the routed ECO
+  (`flow/common/eco.tcl`) now routes the whole partition again from its
+  guides, about as long as its own route (3 h 45 min, 43 GB); it has not
+  been run. Size.
+- The top (`runs/top_route4.rst`, whole signoff run on run E): setup -29.8
+  ps on 90 stream inputs, hold -22.8 ps (func, FF, first to second stream
+  stage) and -86.6 ps (scan, FF, 235 endpoints), all three from the stream
+  registers' tap, whose tree came out about 100 ps earlier after routing
+  than at the tree stage; port-register skew 107.8 ps; clock slew at TT
+  216 ps on 236 clock pins against 60 ps; 2 register tree buffer inputs
+  over the slew limit; 4 routing violations between the abutted rate-buffer
+  SRAMs' pins and obstructions (a 0.48 um gap made the tree stage fail and
+  was taken out); the outline at 2.49:1 (`make rcu_top-check`); core_clk
+  insertion up to 937 ps against 590. The routed ECO round works on the top
+  (the third route routed again from its guides in 12 passes to the same 4
+  violations) but its hold repair inserted no buffer there.
 - Scan-mode timing before commit 5c6722a held `scan_en` at 1, which leaves
   every gated register untimed (the clock gate's unconditional arc is taken
   as a default and disabled); scan-mode figures in records before
@@ -132,12 +137,16 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` on both levels, the partition
-through global placement with its own checks and signoff's early run, and
-the top's synthesis with signoff's early run on the netlist. Other targets:
-`make LEVEL-STAGE` (for example `make rcu_port-place`), `make check-NAME`
-for the own checks, `make rcu_top-check` for the top's floorplan targets, and `make -k signoff`, which builds both levels to GDS
-with the partition's views and runs signoff and the own checks on each.
+It runs `signoff run --only lock,design,bench,coverage` on both levels,
+the partition through global placement with its own checks and signoff's
+early run, and the top's synthesis with signoff's early run on the
+netlist. Other targets: `make LEVEL-STAGE` (for example
+`make rcu_port-place`), `make check-NAME` for the own checks,
+`make rcu_top-check` for the top's floorplan targets,
+`make rcu_port-abstract` and `make rcu_top-abstract` for the timing views
+and LEF, and `make -k signoff`, which builds both levels to GDS, the routed
+ECO round included, with the partition's views and runs signoff and the
+own checks on each.
 
 Tools needed: `signoff` (the project's sign-off), OpenROAD-flow-scripts with
 the asap7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
