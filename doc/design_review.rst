@@ -37,7 +37,9 @@ made yet.
        bounded by the chunk limit (S2).
      - bench run ``workload``: 800 Mpixel/s, pass; case ``hibpp`` in run
        ``cases_a``: 795.7 Mpixel/s over its two-line window, open (decoders
-       at 192 cycles a line; the same case at 16 lines reads 799.3)
+       at 192 cycles a line; line starts at the link move a cycle with
+       slice 1's chunk length and are read on a 1.9 ns port clock; the
+       same case at 16 lines reads 799.3)
    * - R3
      - One start-of-line strobe restarts both line-buffer counters, so line
        k-1 is stored three pixels off, or ten cycles a line are lost.

@@ -54,7 +54,65 @@ case at 16 lines instead of 4 read 799.3 Mpixel/s over its 14-line window::
   case hibpp: 1 frames, 192 x 16 pixels in slices of 96 x 16, 576 source and 768 target words
   case hibpp: 799.3 Mpixel/s at the link
 
-The shortfall shrinks with the window, which points to a fixed offset of
-one or two cycles between the line starts rather than a lost cycle a line.
-The committed case and its check are unchanged, and the run stays open in
-``signoff/pending`` at 795.7 Mpixel/s.
+Where the window loses its time
+-------------------------------
+
+A second probe (scratch copy of commit fb97fd5, RTL unchanged, run
+``cases_a``) printed the core-clock times of the decoders' line ends, the
+encoders' chunk ends and the output merge's chunk pops, and the sink's line
+marks, for the two frames of case ``hibpp`` that the window counts (ns;
+``$time`` rounded to whole ns, core period 1.25 ns, port 1 period 1.9 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - line 0
+     - line 1
+     - line 2
+     - line 3
+   * - decoder 0 line end, frame 2
+     - 6398
+     - 6638
+     - 6878
+     - 7118
+   * - merge, first pop of slice 0, frame 2
+     - 6208
+     - 6501
+     - 6741
+     - 6982
+   * - sink line mark, frame 2
+     - 6224.466
+     - 6515.166
+     - 6756.466
+     - 6997.766
+   * - merge, first pop of slice 0, frame 3
+     - 7236
+     - 7528
+     - 7768
+     - 8009
+   * - sink line mark, frame 3
+     - 7250.466
+     - 7543.066
+     - 7784.366
+     - 8025.666
+
+The decoders keep 240 ns (192 cycles) a line exactly. The merge starts a
+line's first chunk only after the last word of the line before, which is
+slice 1's chunk: it pops that chunk's coded words at two beats a word and
+issues its padding words at one a cycle, so a line start moves with slice
+1's coded length and with the encoder's packing tail, one cycle either way.
+In both frames line 2 to line 3 took 193 cycles (241.25 ns) at the merge,
+so the window held 385 cycles against 384. The sink then stamps each mark on
+port 1's 1.9 ns clock, and 481.25 ns became 254 port cycles (482.6 ns) in
+both frames: 384 pixels over 482.6 ns is the 795.7 read.
+
+The architecture gives an engine exactly one pixel every two cycles, so two
+engines give exactly 800 Mpixel/s with no margin. A window of two lines
+read on a 1.9 ns clock carries one port cycle of rounding (0.4%) on top of
+the merge's one-cycle steps: even with every line at exactly 192 cycles
+(480 ns, 252.6 port cycles) a frame reads 802.0 or 798.8, the second more
+often. The check therefore passes only for a design measurably faster than
+800 Mpixel/s, which neither the engines (fixed at two cycles a pixel) nor
+the merge (bounded by the engines) can give. The committed case and its
+check are unchanged, and the run stays open in ``signoff/pending``.

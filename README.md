@@ -98,7 +98,11 @@ Closed:
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
 - Case `hibpp` reads 795.7 Mpixel/s over its two-line window, although both
-  decoders end a line every 192 cycles.
+  decoders end a line every 192 cycles: the merge starts each line after
+  slice 1's chunk of the line before, whose length moves it by a cycle, and
+  the sink reads the window on the 1.9 ns port clock. The architecture's
+  rate is exactly 800 Mpixel/s, so this window reads 802.0 or 798.8 a frame
+  even with no cycle lost (`runs/hibpp_rate.rst`).
 - Coverage and mutants: signoff runs neither while a bench run fails. On a
   scratch copy with the hibpp check reporting (commit 37ed09a): 99.62% of
   lines, 99.20% of branches, mutants 28 of 30 and 18 of 20.
