@@ -193,13 +193,15 @@ if {[info exists ::env(RCU_PARTITION_CORE_PS)] && $::env(RCU_PARTITION_CORE_PS) 
 # came out 33 to 50 ps earlier (runs/top_route4.rst), so its head is padded
 # to a target this much earlier.
 set ::plan(register_tree_lead) 60
-# The stream registers' tree is padded to a target earlier by the set
-# trees' own shift after routing, since those trees hold most of the
-# registers and so set the mean that the port registers are held to.
-set ::plan(stream_tree_lead) 40
+# The stream registers' tree came out about 100 ps earlier after routing
+# than at the tree stage on run E (runs/top_route4.rst), the opposite of the
+# register tree's shift, and its registers missed input setup by 29.8 ps at
+# SS 108 ps before the mean; it is padded to a target this much later.
+set ::plan(stream_tree_lead) -60
 set ::plan(trunk_master) BUFx12f_ASAP7_75t_L
 set ::plan(pad_master) BUFx4_ASAP7_75t_L
 set ::plan(tree_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::plan(leaf_span) 40.0                    ;# um, widest spread of one tree leaf's sinks
 set ::plan(macro_clock_pin) clk
 set ::plan(macro_leaf_reach) 60.0             ;# um from a tree net's driver to a macro clock pin
 set ::plan(macro_hold_lead) 80.0              ;# ps the macro clock leads its request registers

@@ -210,6 +210,13 @@ foreach entry $::trunk_macros {
     [expr {$limit eq "" ? "none" : [format %.1f [expr {$limit + $::plan(macro_hold_lead)}]]}]]
 }
 
+# LONG LEAVES
+# Leaf nets spread along the band are cut before the padding measures the
+# trees (leaf_split.tcl).
+source [file join [file dirname [info script]] leaf_split.tcl]
+leaf_split_nets
+estimate_parasitics -placement
+
 # TREE DELAYS
 # The register tree and each set tree are padded at their heads until the
 # mean of their sinks' arrivals reaches the target. A fine-grained gate's
