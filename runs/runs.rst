@@ -253,6 +253,15 @@ estimates.
      - no congestion warning after the repairs
      - 4 after 12 passes on B (52 min, 6 threads) and E (48 min, 8 threads), the SRAM pins; ECO round on the third route 14,515 to 4
      - 731.92 x 294.48 um; 48,205 cells of the top's own (E)
+   * - `top_route5`_
+     - rcu_top
+     - run F: tree stage again on run B's placement with long leaves cut and the stream tap 100 ps later; routed (12-pass limit), filled, GDS; whole signoff run (flow f40c6ed)
+     - signoff func -32.2 (SS, 52 endpoints, stream inputs)
+     - func -669.4 (signoff, 52 endpoints)
+     - signoff func -24.3 (FF, 13); scan -8.9 (SS, 1), -39.7 (TT, 1), -58.6 (FF, 95)
+     - no congestion warning after the repairs
+     - 4 after 12 passes (27 min, 12 threads), the SRAM pins; signoff drc passes (0 markers in the judged rules, 444 of 2,220 windows)
+     - 731.92 x 294.48 um; 48,464 cells of the top's own
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -278,3 +287,4 @@ estimates.
 .. _top_route: top_route.rst
 .. _top_route3: top_route3.rst
 .. _top_route4: top_route4.rst
+.. _top_route5: top_route5.rst

@@ -27,16 +27,16 @@ levels are routed and streamed to GDS and have had a whole signoff run:
   ECO that would mend them now routes the whole partition again from its
   guides, as long a job as its own route, and has not been run
   (`runs/port_eco.rst`, `runs/top_route4.rst`).
-- The top on the partition's views, GDS and LEF (flow of commit 2b27748,
-  run E of `runs/top_route4.rst`, built again from synthesis, with
-  trees padded to their mean, a tap of its own for the stream registers and
-  the grid reaching the SRAM band's last rails): drc, lvs, ir, power,
-  crossings, equiv, rtl, exceptions, placement, structure, grid, macros,
-  sdc and constraints pass; setup misses by 29.8 ps on 90 stream inputs,
-  hold by 22.8 ps (func, FF) and 86.6 ps (scan, FF), two register tree
-  buffers are over the slew limit, port-register skew and clock slew fail
-  the clocks check, and 4 routing violations at abutted SRAM pins stay
-  open.
+- The top on the partition's views, GDS and LEF (flow of commit f40c6ed,
+  run F of `runs/top_route5.rst`, the tree stage again on the placement of
+  `runs/top_route4.rst` with long clock leaves cut and the stream tap 100 ps
+  later): drc, lvs, power, crossings, equiv, rtl, exceptions, placement,
+  structure, grid, macros, sdc and constraints pass; setup misses by 32.2
+  ps on 52 stream inputs, hold by 24.3 ps (func, FF, 13 endpoints) and 58.6
+  ps (scan, FF, 95), four read-data drivers are over the slew limit at SS,
+  port-register skew (87 ps) and clock slew (133 pins) fail the clocks
+  check, static drop on VSS is 1.642% against 1.5%, and 4 routing
+  violations at abutted SRAM pins stay open.
 
 ## Targets and results
 
@@ -49,26 +49,27 @@ parasitics or interim partition views.
 | re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload); case `hibpp` 795.7 over its two-line window | bench, commit 8a572b6, `runs/hibpp_rate.rst` |
 | bench | every run passes | 11 of 12 runs, 20 of 21 items (`cases_a` fails on `hibpp`) | same |
 | partition cells | about 30,000 (estimate) | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
-| top cells | about 15,000 (estimate) | 23,331 after synthesis; 48,205 routed, with trees, repair and hold buffers | signoff size and `runs/top_route4.rst` (run E) |
+| top cells | about 15,000 (estimate) | 23,331 after synthesis; 48,464 routed, with trees, repair and hold buffers | signoff size and `runs/top_route5.rst` (run F) |
 | partition on synthesis 6059417 | to GDS and sign-off | routed (2 detailed-route violations after the 14-pass limit), filled, GDS, LEF and Liberty at three corners; whole signoff run: 15 checks pass, fails routing (the 2), gatesim (the hibpp miss), electrical (slew), size | `runs/port_signoff.rst`, flow 1f6d765 |
 | partition setup at sign-off | 0 | +6.3 ps func at SS; scan +1,369.7 ps | same |
 | partition hold at SS and FF | 0 | +7.7 ps at FF in both modes | same |
 | partition routing, DRC, LVS | 0 | 0 overflow; 2 routing violations (M3 and M4 spacing to the M5 stripes' via stacks); signoff drc and lvs pass | same |
 | partition port-register skew | within 62.5 ps of the mean | 41.8 ps at SS, 0 of 619 over; port_clk 2.3 ps | same |
 | partition power, workload at TT | \- | 16.49 mW (clock 7.90) | same |
-| top on the partition's views | to GDS and sign-off | routed (4 detailed-route violations after the 12-pass limit, at abutted SRAM pins), filled, GDS with the partitions merged, LEF and Liberty at slow and fast; whole signoff run (see the list above) | `runs/top_route4.rst` (run E), flow 2b27748 |
-| top setup at sign-off | 0 | -29.8 ps func at SS (90 endpoints, stream inputs to their first stage), TNS -841.8 ps; flat timing -43.7 ps | same |
-| top hold at sign-off | 0 | func passes at SS, -4.9 ps at TT, -22.8 ps at FF (156 endpoints, 139 of them from the first to the second stream stage); scan -57.7 ps at SS (5), -86.6 ps at FF (235, scan and stream inputs' first flops) | same |
-| top slew | 0.32 ns | 2 pins over, inputs of two register tree buffers (0.332 ns at SS) | same |
+| top on the partition's views | to GDS and sign-off | routed (4 detailed-route violations after the 12-pass limit, at abutted SRAM pins), filled, GDS with the partitions merged, LEF and Liberty at slow and fast; whole signoff run (see the list above) | `runs/top_route5.rst` (run F), flow f40c6ed |
+| top setup at sign-off | 0 | -32.2 ps func at SS (52 endpoints, stream inputs to their first stage), TNS -669.4 ps; flat timing -31.4 ps | same |
+| top hold at sign-off | 0 | func passes at SS and TT, -24.3 ps at FF (13 endpoints, first to second stream stage); scan -8.9 ps at SS (1), -39.7 ps at TT (1), -58.6 ps at FF (95, scan and stream inputs' first flops); flat timing -45.0 ps | same |
+| top slew | 0.32 ns | 4 pins over at SS, none at TT and FF: the pool's read-data drivers to the partitions (0.357 ns worst) | same |
 | top routing, DRC, LVS | 0 | 4 routing violations (M4 spacing at the abutted rate-buffer SRAMs' pins); signoff drc (0 markers in the judged rules, 444 of 2,220 windows) and lvs pass | same |
-| top port-register skew | within 62.5 ps of the mean | 107.8 ps at SS (the stream registers early; 132 ps late on the third route) | same |
+| top port-register skew | within 62.5 ps of the mean | 87.0 ps at SS, 12 of 572 over (107.8 ps with 211 over on run E); 64.3 ps at TT, 64.5 ps at FF | same |
+| top clock slew at TT | 60 ps | 126.5 ps on 133 of 6,018 clock pins (216 ps on 236 on run E), the scan hops' lockup latches worst | same |
 | partition outline | square, 58% | 164.16 um square; 66.4% of the core routed (signoff placement) | `runs/port_signoff.rst` |
-| top outline | about 2:1, channels at most 12 um | 731.92 x 294.48 um (2.49:1, fails `make rcu_top-check`); partition channels 9.6 um, SRAM channels 12 and 10 um | `runs/top_route4.rst` (run E) |
-| top core_clk insertion, gate window | 590 ps, 40 ps | 172.2 to 937.0 ps at SS, 95.8 to 597.0 ps at FF (routed, own clock report); set gates 0.0 ps apart; trunk latency per branch in `doc/integration.rst` | `runs/top_route4.rst` (run E) |
-| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: 0.70% VDD, 1.38% VSS (signoff ir) | `runs/port_signoff.rst`, `runs/top_route4.rst` (run E) |
-| SLVT share | at most 25% | 10.02% (rcu_port routed), 12.96% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route4.rst` (run E) |
-| idle standard-cell power | at most 18% of full load | 32.8% (four routed partitions), 34.8% (routed top with them) | `runs/own_checks.rst`, `runs/top_route4.rst` (run E) |
-| scan shift, every chain | flush through | pass, 8 chains of 2,363 flops at most (routed partition); 8 chains of up to 10,181 flops through the routed top and its four partitions | `runs/own_checks.rst`, `runs/top_route4.rst` (run E) |
+| top outline | about 2:1, channels at most 12 um | 731.92 x 294.48 um (2.49:1, fails `make rcu_top-check`); partition channels 9.6 um, SRAM channels 12 and 10 um | `runs/top_route5.rst` (run F) |
+| top core_clk insertion, gate window | 590 ps, 40 ps | 172.1 to 898.7 ps at SS, 95.7 to 567.8 ps at FF (routed, own clock report); set gates 0.0 ps apart; trunk latency per branch in `doc/integration.rst` (run E) | `runs/top_route5.rst` (run F) |
+| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: VSS 1.642%, fails (run F; 0.70% VDD and 1.38% VSS on run E) | `runs/port_signoff.rst`, `runs/top_route5.rst` (run F) |
+| SLVT share | at most 25% | 10.02% (rcu_port routed), 16.20% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route5.rst` (run F) |
+| idle standard-cell power | at most 18% of full load | 32.8% (four routed partitions), 34.7% (routed top with them) | `runs/own_checks.rst`, `runs/top_route5.rst` (run F) |
+| scan shift, every chain | flush through | pass, 8 chains of 2,363 flops at most (routed partition); 8 chains of up to 10,181 flops through the routed top and its four partitions | `runs/own_checks.rst`, `runs/top_route5.rst` (run F) |
 | control outputs after reset | never unknown | pass (routed partition, routed top) | same |
 
 ## Closed and open
@@ -90,10 +91,10 @@ Closed:
   both modes at every corner; the own checks (scan shift, unknowns after
   reset, SLVT share, idle power, flat timing, clock report, floorplan) run
   on the routed levels, with their misses listed below.
-- On the routed top (run E): static drop, crossings, equivalence, the RTL
-  comparison and the exceptions check pass; its LEF and Liberty views are
-  written for the hub, and the trunk's measured latency per branch is in
-  `doc/integration.rst`.
+- On the routed top (run F): crossings, equivalence, the RTL comparison and
+  the exceptions check pass; its LEF and Liberty views are written for the
+  hub, and the trunk's measured latency per branch is in
+  `doc/integration.rst` (run E).
 
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
@@ -118,17 +119,21 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   (`flow/common/eco.tcl`) now routes the whole partition again from its
   guides, about as long as its own route (3 h 45 min, 43 GB); it has not
   been run. Size.
-- The top (`runs/top_route4.rst`, whole signoff run on run E): setup -29.8
-  ps on 90 stream inputs, hold -22.8 ps (func, FF, first to second stream
-  stage) and -86.6 ps (scan, FF, 235 endpoints), all three from the stream
-  registers' tap, whose tree came out about 100 ps earlier after routing
-  than at the tree stage; port-register skew 107.8 ps; clock slew at TT
-  216 ps on 236 clock pins against 60 ps; 2 register tree buffer inputs
-  over the slew limit; 4 routing violations between the abutted rate-buffer
-  SRAMs' pins and obstructions (a 0.48 um gap made the tree stage fail and
-  was taken out); the outline at 2.49:1 (`make rcu_top-check`); core_clk
-  insertion up to 937 ps against 590. The routed ECO round works on the top
-  (the third route routed again from its guides in 12 passes to the same 4
+- The top (`runs/top_route5.rst`, whole signoff run on run F): setup -32.2
+  ps on 52 stream inputs, whose scan-mode hold buffers from the tree stage
+  take the time (a fresh read of the tree database finds about 100 ps more
+  delay on them than scan hold needs; a step that takes it back after
+  global routing lost functional setup in its test sessions and is not
+  used); hold -24.3 ps (func, FF, 13 endpoints) and -58.6 ps (scan, FF, 95);
+  port-register skew 87.0 ps; clock slew at TT 126.5 ps on 133 clock pins
+  against 60 ps; static drop 1.642% on VSS where five copies of the cut
+  clock leaves stand in one SRAM channel (commit cf50f1c makes such copies
+  the smallest tree buffer); 4 read-data drivers over the slew limit at SS;
+  4 routing violations between the abutted rate-buffer SRAMs' pins and
+  obstructions (a 0.48 um gap made the tree stage fail and was taken out);
+  the outline at 2.49:1 (`make rcu_top-check`); core_clk insertion up to
+  899 ps against 590. The routed ECO round works on the top (the third
+  route routed again from its guides in 12 passes to the same 4
   violations) but its hold repair inserted no buffer there.
 - Scan-mode timing before commit 5c6722a held `scan_en` at 1, which leaves
   every gated register untimed (the clock gate's unconditional arc is taken
