@@ -94,9 +94,9 @@ made yet.
      - open: on the routed levels the partition's core_clk arrives at
        485 ps on average with 103 ps of skew (signoff,
        ``runs/port_signoff.rst``), and the top's registers and SRAM pins from
-       172.2 to 937.0 ps at SS (own clock report, run E of
-       ``runs/top_route4.rst``), both over their budgets; the partition pins
-       at 243.6 to 270.6 ps and the set gates at 270.5 ps, 0.0 ps apart
+       172.1 to 898.7 ps at SS (own clock report, run F of
+       ``runs/top_route5.rst``), both over their budgets; the partition pins
+       at 248.1 to 265.6 ps and the set gates at 272.3 ps, 0.0 ps apart
    * - R9
      - Top port registers near the root sit 76 ps from the mean arrival,
        against 62.5 ps allowed.
@@ -104,9 +104,9 @@ made yet.
      - Port registers of each level within 50 ps of the level's mean arrival.
      - open: signoff timing, clocks check. The routed partition passes
        (41.8 ps, ``runs/port_signoff.rst``); the routed top fails at
-       107.8 ps at SS, 211 of 572 port registers over, with the stream
-       registers on a tap of their own that came out early (run E of
-       ``runs/top_route4.rst``; 132 ps late on the register tree before)
+       87.0 ps at SS, 12 of 572 port registers over, with the stream
+       registers' tap moved 100 ps later (run F of ``runs/top_route5.rst``;
+       107.8 ps with 211 over on run E, 132 ps on the third route)
    * - R10
      - With partitions flush to the die edge, the south pins cannot be
        reached through the partition's blockage.
@@ -125,11 +125,11 @@ made yet.
      - No prefetched read word; assembly registers beside the pins in a 12 um
        channel.
      - top placement on a trial outline: slices fill their channels and
-       spill a little into the routing band. Routed top (run E of
-       ``runs/top_route4.rst``): no congestion warning after the repairs at
-       global routing; no functional hold miss at an SRAM input at SS or FF;
-       17 hold misses at FF inside one rate-buffer slice of set A, from its
-       beat select to its read data register (up to -13.6 ps)
+       spill a little into the routing band. Routed top (run F of
+       ``runs/top_route5.rst``): no congestion warning after the repairs at
+       global routing; 13 functional hold misses at FF, the five that the
+       report lists in the stream fan-out (run E had 17 inside one
+       rate-buffer slice of set A, up to -13.6 ps)
    * - S1
      - DSC's substream multiplexer needs about 9 kbit of balance storage per
        encoder for grey noise, which the plan did not provide.

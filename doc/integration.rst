@@ -23,9 +23,9 @@ Clocks
 - core_clk runs at 800 MHz. The specification holds its insertion delay
   from the pin to at most 590 ps at every flop and SRAM clock pin, with 100
   ps of skew, and the hub balances its own latency against that cap. The
-  block does not meet it yet: on the routed top of ``runs/top_route4.rst``
-  (run E) its registers and SRAM pins see core_clk from 172.2 to 937.0 ps at
-  SS (mean 695.1 ps) and from 95.8 to 597.0 ps at FF, the partitions'
+  block does not meet it yet: on the routed top of ``runs/top_route5.rst``
+  (run F) its registers and SRAM pins see core_clk from 172.1 to 898.7 ps at
+  SS (mean 711.2 ps) and from 95.7 to 567.8 ps at FF, the partitions'
   registers lie about 490 ps behind their pins, and the port registers'
   mean arrival is what the interface budgets below count from.
 - Each port clock is asynchronous, 100 to 625 MHz, with an insertion of at
@@ -42,7 +42,7 @@ each pair of partitions, and on to a tap buffer just above each partition's
 ``core_clk`` pin. The set tap at the centre drives both set gates from one
 point, the register tap beside it drives the top's other registers, and the
 stream tap at the root drives the streams' first register stage in the north
-strip. Measured latency from the ``core_clk`` pin on the routed top of run E
+strip. Measured latency from the ``core_clk`` pin on the routed top of run F
 (own clock report on its extracted parasitics, slow and fast corners):
 
 .. list-table::
@@ -53,41 +53,41 @@ strip. Measured latency from the ``core_clk`` pin on the routed top of run E
      - FF (ps)
      - plan at SS (ps)
    * - ``clock_trunk_root`` output
-     - 71.0
-     - 36.7
+     - 71.3
+     - 36.8
      - \-
    * - ``clock_trunk_centre`` output
-     - 109.2
-     - 62.0
+     - 110.2
+     - 62.6
      - \-
    * - ``clock_trunk_west`` / ``clock_trunk_east`` outputs
-     - 221.6 / 191.9
-     - 138.4 / 120.1
+     - 218.1 / 193.8
+     - 134.9 / 121.3
      - \-
    * - ``u_port0/core_clk``, ``u_port1/core_clk``
-     - 270.6, 270.1
-     - 172.9, 172.3
+     - 265.6, 265.2
+     - 168.0, 167.6
      - 250 to 270
    * - ``u_port2/core_clk``, ``u_port3/core_clk``
-     - 246.3, 243.6
-     - 159.0, 156.6
+     - 249.5, 248.1
+     - 161.2, 160.0
      - 250 to 270
    * - set gates (``u_pool.u_set_a``, ``u_pool.u_set_b``), after four pad
        buffers
-     - 270.5, 270.5
-     - 157.5, 157.5
+     - 272.3, 272.3
+     - 158.6, 158.7
      - 265 to 295, within 40 of each other
    * - register tap, after five pad buffers
-     - 312.8
-     - 173.0
+     - 314.1
+     - 174.3
      - \-
-   * - stream tap, after ten pad buffers
-     - 346.4
-     - 196.6
+   * - stream tap, after fifteen pad buffers
+     - 494.1
+     - 278.0
      - \-
 
-The east branch arrives 30 ps before the west one at SS, so the two eastern
-partition pins sit 4 to 6 ps under the planned window.
+The east branch arrives 24 ps before the west one at SS, so the two eastern
+partition pins sit 0.5 to 2 ps under the planned window.
 
 Interface timing
 ----------------
