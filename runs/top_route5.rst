@@ -131,6 +131,29 @@ What run F shows
   the band's weakest VSS rail reached 1.642% static drop. Commit cf50f1c
   makes every copy in the band the smallest tree buffer.
 
+Run G
+-----
+
+Run F's flow with the SRAM band's leaf copies at the smallest tree buffer
+(commit cf50f1c), again from run B's placement. Tree stage (13 min 29 s):
+44 leaves cut with 49 copies, every group placed; trees within 2 ps of run
+F's; scan hold -290.0 ps before repair, 16,522 buffers (run F 16,304), then
+func setup 0.0 ps and scan hold -10.1 ps. The functional repair there
+resized 3,515 cells. At global routing (44 min 21 s) the setup repair found
+250 endpoints (run F 350) and the hold repair 1,297 (run F 1,123), and the
+hold repair stalled at -64.1 ps on ``u_strm0_fanout.gen_stage[1].skid_word[4]``
+for several hundred iterations before it ended at +15.0 ps with 3,535
+buffers (run F: 390)::
+
+  scan after global routing: setup 331.6 ps, hold -91.4 ps
+  func after global routing: setup -63.9 ps, hold 8.8 ps
+
+against run F's -60.7 ps scan hold and -19.5 ps setup. A change confined to
+the cells of the leaf copies in the band moved the global route's hold repair
+by a factor of nine, so the stage's functional hold near the stream stages
+is balanced on a few picoseconds, and the tree stage's functional repair is
+the place to look next.
+
 Input hold buffers taken back (not in the flow)
 -----------------------------------------------
 
