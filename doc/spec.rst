@@ -825,9 +825,13 @@ the two set gates hold most of them and set the mean. The streams' first
 register stage, the top's port registers, lies in the north strip and hangs
 on a tap of its own at the trunk's root. Every other register hangs on the
 register tap in the routing band, whose tree climbs over the SRAM band. The
-register and stream trees are padded to targets 60 ps and 40 ps earlier
-than the set trees', which is how far each came out from the set trees
-after routing, measured on the third routed top. The bridge registers that
+register tree is padded to a target 60 ps earlier than the set trees', and
+the stream tree to one 60 ps later, from how far each came out from its
+estimate after routing on the third and fourth routed tops. Leaf nets whose
+registers spread along the routing band over more than 40 um are cut into
+groups no wider than that, each with a copy of the leaf's driver (the
+smallest tree buffer where the group lies in the SRAM band's channels), so
+that no leaf wire sets the clock transition. The bridge registers that
 take the ring's return from the east partition are clocked 150 ps later
 than their tree, on branches of their own, because the return crosses the
 die and the paths they launch have time to spare. Each port clock mux keeps its functional input
