@@ -832,8 +832,8 @@ registers spread along the routing band over more than 40 um are cut into
 groups no wider than that, each with a copy of the leaf's driver (the
 smallest tree buffer where the group lies in the SRAM band's channels), so
 that no leaf wire sets the clock transition. The bridge registers that
-take the ring's return from the east partition are clocked 150 ps later
-than their tree, on branches of their own, because the return crosses the
+take the ring's return from the east partition are clocked 120 ps after
+the set trees' target, on branches of their own, because the return crosses the
 die and the paths they launch have time to spare. Each port clock mux keeps its functional input
 short. Its scan branch is padded until the
 partition's port_clk pin arrives after its core_clk pin by the difference
