@@ -255,7 +255,7 @@ estimates.
      - 731.92 x 294.48 um; 48,205 cells of the top's own (E)
    * - `top_route5`_
      - rcu_top
-     - run F: tree stage again on run B's placement with long leaves cut and the stream tap 100 ps later; routed (12-pass limit), filled, GDS; whole signoff run (flow f40c6ed)
+     - run F: tree stage again on run B's placement with long leaves cut and the stream tap 100 ps later; routed (12-pass limit), filled, GDS; whole signoff run (flow f40c6ed). Run G (flow cf50f1c, smaller copies in the SRAM band): routed, signoff ir, slack, clocks and electrical only (func -67.3 SS, VSS 1.617%), not kept
      - signoff func -32.2 (SS, 52 endpoints, stream inputs)
      - func -669.4 (signoff, 52 endpoints)
      - signoff func -24.3 (FF, 13); scan -8.9 (SS, 1), -39.7 (TT, 1), -58.6 (FF, 95)

@@ -4,7 +4,8 @@ Top routed a fifth time: long clock leaves cut, stream tap later
 ``rcu_top`` built again from the tree stage on run B's placement (the
 placement of every run in ``runs/top_route4.rst``), in a build folder of its
 own, with the changes that run E's signoff run called for. Run F (flow of
-commit f40c6ed) went to a whole signoff run.
+commit f40c6ed) went to a whole signoff run; run G (commit cf50f1c) was
+routed and timed, and is not kept.
 
 Changes
 -------
@@ -19,7 +20,7 @@ Changes
   gets a copy of the driver, fed from the same net, on the free site
   nearest its centre. On run E's tree database with the placement estimate,
   at SS: 391 clock pins over 60 ps before, 176 after (173 with the band's
-  copies at the smallest tree buffer, commit cf50f1c).
+  copies at the smallest tree buffer, commit cf50f1c, run G).
 - Stream tap target 100 ps later (``plan(stream_tree_lead)`` -60 from 40):
   the stream tap's tree had come out about 100 ps earlier after routing
   than at the tree stage, and its registers sat 108 ps before the mean.
@@ -126,10 +127,11 @@ What run F shows
 - The cut leaves took the clock slew at TT from 216 to 126.5 ps and the
   pins over the limit from 236 to 133; the worst are now the scan hops'
   lockup latches, whose clock nets the plan draws, not the tree builder.
-- The copies the cut placed in the SRAM band's channels are BUFx24: five of
-  them lie within 20 um of ``max_length4140`` at (385.6, 245.7) um, where
-  the band's weakest VSS rail reached 1.642% static drop. Commit cf50f1c
-  makes every copy in the band the smallest tree buffer.
+- Five of the copies the cut placed in the SRAM band's channels lie within
+  15 um of ``max_length4140`` at (385.6, 245.7) um, where the band's
+  weakest VSS rail reached 1.642% static drop. Commit cf50f1c made every
+  copy in the band the smallest tree buffer; run G below shows that their
+  size was not the cause.
 
 Run G
 -----
@@ -153,6 +155,52 @@ the cells of the leaf copies in the band moved the global route's hold repair
 by a factor of nine, so the stage's functional hold near the stream stages
 is balanced on a few picoseconds, and the tree stage's functional repair is
 the place to look next.
+
+Detailed route at 12 threads beside a CI check, 35 min 31 s, 17.4 GB::
+
+  14,801  2,441  1,859  146  17  6  6  4  4  4  4  4
+
+Fill and GDS followed. Run G's database was put in the main build folder for
+``signoff run signoff/rcu_top.toml --only ir,slack,clocks,electrical`` (a
+folder of its own, no record), and run F's put back after it; the rest of
+signoff was not run on run G.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run F
+     - run G
+   * - func setup, SS
+     - -32.2 ps, 52 endpoints
+     - -67.3 ps, 197 (TNS -5,066 ps)
+   * - func hold, FF
+     - -24.3 ps, 13
+     - -1.6 ps, 1
+   * - scan hold, SS / TT / FF
+     - -8.9 (1) / -39.7 (1) / -58.6 ps (95)
+     - -25.8 (1) / -63.1 (9) / -77.9 ps (76)
+   * - port-register skew, SS
+     - 87.0 ps, 12 of 572 over
+     - 112.0 ps, 196 over (set B's request registers late)
+   * - clock slew at TT
+     - 126.5 ps, 133 pins
+     - 138.1 ps, 86 pins
+   * - slew over 0.32 ns
+     - 4 data pins at SS
+     - 3 pins at SS, 1 at TT, 2 at FF: the inputs of two leaf copies
+       (``clkbuf_1_1__f_clock_tap_streams_out_regs_split1/A`` 0.351 ns)
+   * - static drop, VSS
+     - 1.642%
+     - 1.617%, 11.3 mV at the same ``max_length4140``
+
+The smaller copies left the static drop where it was, so their size was not
+its cause. Within 15 um of ``max_length4140`` run E has 6 clock buffers and
+runs F and G 11: the five copies bring the switching current of their
+groups' clock load into that channel, which before was drawn at their
+drivers outside it. The copies in the band need a place outside the SRAM
+channels, or the channel's grid more VSS. Run G is not kept; run F stays
+the routed top.
 
 Input hold buffers taken back (not in the flow)
 -----------------------------------------------

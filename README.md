@@ -127,8 +127,9 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   used); hold -24.3 ps (func, FF, 13 endpoints) and -58.6 ps (scan, FF, 95);
   port-register skew 87.0 ps; clock slew at TT 126.5 ps on 133 clock pins
   against 60 ps; static drop 1.642% on VSS where five copies of the cut
-  clock leaves stand in one SRAM channel (commit cf50f1c makes such copies
-  the smallest tree buffer); 4 read-data drivers over the slew limit at SS;
+  clock leaves draw their groups' clock current in one SRAM channel
+  (smaller copies, run G of the same record, read 1.617%; run G is worse
+  in timing and is not kept); 4 read-data drivers over the slew limit at SS;
   4 routing violations between the abutted rate-buffer SRAMs' pins and
   obstructions (a 0.48 um gap made the tree stage fail and was taken out);
   the outline at 2.49:1 (`make rcu_top-check`); core_clk insertion up to
