@@ -64,7 +64,6 @@ proc leaf_split_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {round($::plan(leaf_span) * $dbu)}]
-  lassign [plan_sram_band] band_bottom band_top
   set split 0
   set copies 0
   set kept 0
@@ -141,15 +140,7 @@ proc leaf_split_nets {} {
     foreach group $groups {
       if {$index != $keep} {
         set name "[$driver_inst getName]_split$index"
-        # A copy whose group lies in the SRAM band's channels is the
-        # smallest tree buffer: on run F five BUFx24 copies within 20 um in
-        # one channel took the band's weakest VSS rail to 1.64% static drop.
-        set copy_master $master
-        set gy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group] / double($dbu)}]
-        if {$gy > $band_bottom && $gy < $band_top} {
-          set copy_master [[ord::get_db] findMaster [lindex $::plan(tree_buffers) 0]]
-        }
-        set inst [odb::dbInst_create $block $copy_master $name]
+        set inst [odb::dbInst_create $block $master $name]
         # The group's centre first; where the rows there are full, points on
         # the way back to the driver. A group with no free site on the way
         # stays on the driver.
@@ -173,7 +164,7 @@ proc leaf_split_nets {} {
         }
         set out_net [odb::dbNet_create $block "[$net getName]_split$index"]
         $out_net setSigType CLOCK
-        foreach mterm [$copy_master getMTerms] {
+        foreach mterm [$master getMTerms] {
           if {[$mterm getSigType] in {POWER GROUND}} {
             continue
           }
