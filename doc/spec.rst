@@ -829,9 +829,8 @@ register tree is padded to a target 60 ps earlier than the set trees', and
 the stream tree to one 60 ps later, from how far each came out from its
 estimate after routing on the third and fourth routed tops. Leaf nets whose
 registers spread along the routing band over more than 40 um are cut into
-groups no wider than that, each with a copy of the leaf's driver (the
-smallest tree buffer where the group lies in the SRAM band's channels), so
-that no leaf wire sets the clock transition. The bridge registers that
+groups no wider than that, each with a copy of the leaf's driver, so that
+no leaf wire sets the clock transition. The bridge registers that
 take the ring's return from the east partition are clocked 120 ps after
 the set trees' target, on branches of their own, because the return crosses the
 die and the paths they launch have time to spare. Each port clock mux keeps its functional input

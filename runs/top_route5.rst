@@ -131,7 +131,7 @@ What run F shows
   15 um of ``max_length4140`` at (385.6, 245.7) um, where the band's
   weakest VSS rail reached 1.642% static drop. Commit cf50f1c made every
   copy in the band the smallest tree buffer; run G below shows that their
-  size was not the cause.
+  size was not the cause, and the change was reverted (commit c396919).
 
 Run G
 -----
