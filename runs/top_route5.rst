@@ -123,7 +123,15 @@ What run F shows
   buffers, +98.7 ps of scan hold slack at FF, +150.1 ps of functional hold
   at FF and -90.5 ps of functional setup at SS. The tree stage's repair
   therefore leaves about 100 ps more delay on these paths than a fresh
-  read of the same constraints asks for.
+  read of the same constraints asks for on the main register. The same
+  input also feeds the stage's skid register through the same buffers, and
+  the fresh read clocks that register 160 ps later at FF in scan mode
+  (1,766.6 against 1,606.4 ps), where its path misses hold by 99.1 ps: the
+  shared chain is sized for the skid register, and the main register's
+  functional setup pays for it. The tree stage's repair had ended at
+  +15.0 ps on its own reading, so the two readings also disagree on the
+  skid register's clock; signoff's worst scan hold endpoints are skid
+  registers too (``scan_in[7]`` to ``skid_word[40]``).
 - The cut leaves took the clock slew at TT from 216 to 126.5 ps and the
   pins over the limit from 236 to 133; the worst are now the scan hops'
   lockup latches, whose clock nets the plan draws, not the tree builder.
@@ -229,3 +237,19 @@ figures are indicative only.
 On these parasitics the scan-mode repair wants more delay on the input
 paths than the functional budget leaves, the same conflict the tree stage
 resolves in favour of scan hold. The step is not used.
+
+Left for the next runs
+----------------------
+
+- The stream stage's skid registers: bring their gated branch to the main
+  registers' arrival in both modes, and put the hold delay they need after
+  the fork, off the main register's path; then find why the tree stage's
+  reading of their clock differs from a fresh one.
+- The leaf copies in the SRAM band: place them outside the channels, or
+  give the channels' grid more VSS, since their clock current took the
+  static drop over the limit.
+- The GRT-stage hold repair is sensitive to small tree changes (390 against
+  3,535 buffers between runs F and G); its margin and the tree stage's
+  functional repair need a look before the next route.
+- The partition's routed ECO (a full route, about 3 h 45 min and 43 GB) is
+  still not run.
