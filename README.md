@@ -121,10 +121,11 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   been run. Size.
 - The top (`runs/top_route5.rst`, whole signoff run on run F): setup -32.2
   ps on 52 stream inputs, whose scan-mode hold buffers from the tree stage
-  take the time (a fresh read of the tree database finds about 100 ps more
-  delay on them than scan hold needs; a step that takes it back after
-  global routing lost functional setup in its test sessions and is not
-  used); hold -24.3 ps (func, FF, 13 endpoints) and -58.6 ps (scan, FF, 95);
+  take the time: the chain serves both the stage's main register and its
+  skid register, which arrives 160 ps later at FF in scan mode, so the main
+  path carries about 100 ps more than its own hold needs (a step that takes
+  buffers back after global routing lost functional setup in its test
+  sessions and is not used); hold -24.3 ps (func, FF, 13 endpoints) and -58.6 ps (scan, FF, 95);
   port-register skew 87.0 ps; clock slew at TT 126.5 ps on 133 clock pins
   against 60 ps; static drop 1.642% on VSS where five copies of the cut
   clock leaves draw their groups' clock current in one SRAM channel
