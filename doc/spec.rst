@@ -1072,13 +1072,25 @@ partition pin plus the insertion that the partition's view gives, with the
 late derate (about 720 ps). Each tree's head is padded until the mean
 arrival of its registers, not the middle of their range, reaches that
 target, since the port budgets and the port-register skew count from the
-mean. The top's registers hang on three kinds of tree. The set trees below
-the two set gates hold most of them and set the mean. The streams' first
-register stage, the top's port registers, lies in the north strip and hangs
-on a tap of its own at the trunk's root. Every other register hangs on the
-register tap in the routing band, whose tree climbs over the SRAM band. The
-register tree is padded to a target 60 ps earlier than the set trees', and
-the stream tree to one 60 ps later, from how far each came out from its
+mean. The top's registers hang on three kinds of tree.
+
+- The set trees below the two set gates hold most of them and set the mean.
+  Each set gate drives a distribution of its own ahead of the tree builder
+  (``flow/rcu_top/trunk.tcl``): a root beside the gate, one buffer for each
+  half of the band and one at the centre of each SRAM column's loads. Below
+  a column, the slices' ungated registers hang on a root at their centre,
+  and the fine-grained gates, each moved to the centre of its own registers,
+  are driven in stretches of at most 28 um of the column by one buffer
+  each. The tree builder makes only the trees below those roots and gates.
+- Both register stages of the four streams, the top's port registers on
+  the stream interface, hang on a stream tap in the routing band, with one
+  buffer for each half of the die and one at the centre of each stream's
+  registers, so that the streams lie at the same wire length from the tap.
+- Every other register, the scan hops' lockup latches and the chain-end
+  flops included, hangs on the register tap in the routing band.
+
+The register tree is padded to a target 60 ps earlier than the set trees',
+and the stream tree to one 60 ps later, from how far each came out from its
 estimate after routing on the third and fourth routed tops. Leaf nets whose
 registers spread along the routing band over more than 40 um are cut into
 groups no wider than that, each with a copy of the leaf's driver, so that
@@ -1097,9 +1109,11 @@ repeaters each, so that in shift their trees follow the trunk at every corner; t
 port branches are then padded to the offset above, and the ring branch
 until the bridge's ring-side registers arrive with the top's core_clk
 registers. The bridge's crossings are same-clock paths in shift.
-The flat insertion is therefore about 800 ps against the plan's cap of 590 ps,
-which stays open until the partition's tree is planned below the engine
-gate.
+At the tree stage on the partition's interim views the set trees reach
+their sinks at 524 to 669 ps, the streams' registers at 550 to 656 ps and
+the register tree at 435 to 670 ps at SS on placement parasitics
+(``runs/top_set_trees.rst``), against the plan's 490 to 590 ps; the flat
+figures wait for a routed top on the routed partition's views.
 
 With the synthesis of commit 6059417 (every RTL register kept), the
 partition's cells take about 15,500 um2 after the scan swap, 59% of the same

@@ -174,27 +174,15 @@ foreach net [$block getNets] {
   }
 }
 
-set made 0
-foreach crossing $crossings {
-  lassign $crossing net driver load
-  lassign $driver dx dy
-  lassign $load lx ly iterm
-  set y [expr {abs($dy - $detour_band) + abs($ly - $detour_band) <= abs($dy - $detour_strip) + abs($ly - $detour_strip) ?
-               $detour_band : $detour_strip}]
-  set driver_lane [crossing_lane $partitions $dx]
-  set load_lane [crossing_lane $partitions $lx]
-  set corners [list [list $driver_lane $dy] [list $driver_lane $y] [list $load_lane $y] [list $load_lane $ly]]
-  set points [list [lindex $corners 0]]
-  for {set leg 1} {$leg < [llength $corners]} {incr leg} {
-    lappend points {*}[crossing_points [lindex $corners [expr {$leg - 1}]] [lindex $corners $leg] 60.0]
-  }
+# A line of repeaters in front of a load pin, one at each point from the
+# driver's end to the load's, placed near its point. Returns the repeaters.
+proc repeater_line {iterm points prefix master} {
+  set block [ord::get_db_block]
   set load_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set index [llength $points]
   set line {}
   foreach point [lreverse $points] {
-    incr index -1
-    set name crossing_[incr made]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $load_pin -buffer_name $name -net_name ${name}_net
+    set name ${prefix}_[incr ::repeaters_made($prefix)]
+    insert_buffer -buffer_cell $master -load_pins $load_pin -buffer_name $name -net_name ${name}_net
     set repeater ""
     foreach other [[[[$block findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]] getNet] getITerms] {
       if {[$other isOutputSignal]} {
@@ -209,6 +197,25 @@ foreach crossing $crossings {
     set load_pin [get_pins [$repeater getName]/A]
     set iterm [$repeater findITerm A]
   }
+  return $line
+}
+
+set ::repeaters_made(crossing) 0
+foreach crossing $crossings {
+  lassign $crossing net driver load
+  lassign $driver dx dy
+  lassign $load lx ly iterm
+  set y [expr {abs($dy - $detour_band) + abs($ly - $detour_band) <= abs($dy - $detour_strip) + abs($ly - $detour_strip) ?
+               $detour_band : $detour_strip}]
+  set driver_lane [crossing_lane $partitions $dx]
+  set load_lane [crossing_lane $partitions $lx]
+  set corners [list [list $driver_lane $dy] [list $driver_lane $y] [list $load_lane $y] [list $load_lane $ly]]
+  set points [list [lindex $corners 0]]
+  for {set leg 1} {$leg < [llength $corners]} {incr leg} {
+    lappend points {*}[crossing_points [lindex $corners [expr {$leg - 1}]] [lindex $corners $leg] 60.0]
+  }
+  set line [repeater_line $iterm $points crossing BUFx8_ASAP7_75t_L]
+
   # Locked against the repair after the route once the line is whole (the
   # resizer cannot insert in front of a pin of a cell it may not touch).
   foreach repeater $line {
@@ -217,6 +224,62 @@ foreach crossing $crossings {
   utl::info FLW 97 [format "%s: %d repeaters round the partitions at y %.1f um" [$net getName] [llength $points] $y]
 }
 utl::info FLW 98 "crossings: [llength $crossings] connections led round the partitions"
+
+# READ DATA REPEATERS
+# The pool's read data leave the selector of the set that serves the port
+# and run down through the band to the partition's north pins, up to about
+# 500 um when the serving slice sits at the far end of the band. On run F
+# four such drivers ended over the 0.32 ns slew limit at SS after routing
+# (0.357 ns worst), above what the global route's estimate had shown. Each
+# read-data connection longer than 120 um gets a line of BUFx4 repeaters
+# every 60 um, down its driver's column to the routing band, along the band
+# and down to the pin, so that no stretch of wire depends on the estimate.
+# They stay free for the repair, which may still resize them.
+set ::repeaters_made(read_data) 0
+set read_lines 0
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne $::plan(partition_master)} {
+    continue
+  }
+  foreach iterm [$partition getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp {^(lb|rb)_(dec|enc)_rdata} $pin_name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found lx ly
+    set dx [expr {double($dx) / $dbu}]
+    set dy [expr {double($dy) / $dbu}]
+    set lx [expr {double($lx) / $dbu}]
+    set ly [expr {double($ly) / $dbu}]
+    if {abs($dx - $lx) + abs($dy - $ly) <= 120.0} {
+      continue
+    }
+    set corners [list [list $dx $dy] [list $dx $detour_band] [list $lx $detour_band] [list $lx $ly]]
+    set points {}
+    for {set leg 1} {$leg < [llength $corners]} {incr leg} {
+      lappend points {*}[crossing_points [lindex $corners [expr {$leg - 1}]] [lindex $corners $leg] 60.0]
+    }
+    # The last point is the pin itself, whose partition is no place for a cell.
+    set points [lrange $points 0 end-1]
+    if {[llength $points] == 0} {
+      continue
+    }
+    repeater_line $iterm $points read_data BUFx4_ASAP7_75t_R
+    incr read_lines
+  }
+}
+utl::info FLW 103 "read data: $read_lines connections over 120 um, $::repeaters_made(read_data) repeaters"
 
 # CONSTRAINTS FOR THE REPAIR
 # The stage loads the constraints as the tree stage wrote them; they are

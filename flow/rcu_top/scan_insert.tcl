@@ -30,9 +30,13 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 source flow/common/scan_insert.tcl
 
 # PARTITION HOPS
-# Each hop between clock trees goes through a lockup latch on the clock of
-# the side that launches: the top's last flop for the first hop, and the
-# partition pin's clock for the hops between partitions.
+# Each hop between clock trees goes through a lockup latch. The latches and
+# the chain-end flop take the top's ungated core clock, which the trunk puts
+# on the top's register tree, and not the clock of the top chain's last
+# flop: that flop may sit in a pool slice, whose gated tree would then have
+# to reach across the band to the west edge. In shift every gate passes its
+# clock, so a latch still holds the launched bit for half a period.
+set top_clock [pin_net $block u_port0 core_clk]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set top_end [$scan_out getNet]
@@ -46,18 +50,15 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     utl::error FLW 22 "top chain $chain has no flop at its end"
   }
   set hop_in $top_end
-  set top_clock [[$launcher findITerm CLK] getNet]
-  set hop_clock $top_clock
 
   foreach partition $partitions index {0 1 2 3} {
     set latch [odb::dbInst_create $block $lockup_master "scan_lockup_hop${index}_$chain"]
     [$latch findITerm D] connect $hop_in
-    [$latch findITerm CLK] connect $hop_clock
+    [$latch findITerm CLK] connect $top_clock
     set latch_out [odb::dbNet_create $block "scan_hop${index}_$chain"]
     [$latch findITerm Q] connect $latch_out
     [[$block findInst $partition] findITerm "scan_in\[$chain\]"] connect $latch_out
     set hop_in [pin_net $block $partition "scan_out\[$chain\]"]
-    set hop_clock [pin_net $block $partition core_clk]
   }
 
   # CHAIN END

@@ -127,48 +127,205 @@ foreach gate $set_gates {
 }
 dict set tap_nets [$set_tap getName] [list $gate_pins $::plan(set_gate_ps) [list $centre [expr {$gate_y - 2.0}]]]
 
+# SET TREE DISTRIBUTION
+# A set has one macro in every SRAM column, so its slices span the band.
+# Each set gate drives a root beside it, the root one buffer for the west
+# and one for the east half, and each half a buffer at the centre of each
+# column's loads, so that every column lies at about the same wire length
+# from the gate. Below a column, the registers hang on a root at their
+# centre, and the fine-grained gates, each moved to the centre of its own
+# registers, are driven in stretches of at most 28 um of the column by one
+# buffer each. The tree builder makes only the trees below the register
+# roots and the gates.
+proc centre_of {loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+set ::set_column_nets {}
+set ::set_gate_nets {}
+foreach gate $set_gates {
+  set prefix [string range [$gate getName] 0 [expr {[string first .u_set_gate [$gate getName]] - 1}]]
+  set stem [string map {. _} $prefix]
+  set columns {}
+  foreach entry $::trunk_macros {
+    set macro [$block findInst [lindex $entry 0]]
+    if {[string first $prefix [$macro getName]] != 0} {
+      continue
+    }
+    set box [$macro getBBox]
+    lappend columns [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
+  }
+  set columns [lsort -unique -integer $columns]
+
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  set load_count 0
+  set gate_count 0
+  foreach iterm [$gate_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr load_count
+    set load_inst [$iterm getInst]
+    if {[string match ICG* [[$load_inst getMaster] getName]]} {
+      set points {}
+      foreach register [[[$load_inst findITerm GCLK] getNet] getITerms] {
+        if {[$register isInputSignal]} {
+          lassign [$register getAvgXY] found x y
+          lappend points [list $register [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+      }
+      incr gate_count
+      if {[llength $points] > 0} {
+        lassign [centre_of $points] x y
+        place_near [$load_inst getName] $x $y
+        # Left free, since the repair may still upsize it.
+        $load_inst setPlacementStatus PLACED
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {double($x) / $dbu}]
+    set nearest [lindex $columns 0]
+    foreach column $columns {
+      if {abs($column - $x) < abs($nearest - $x)} {
+        set nearest $column
+      }
+    }
+    dict lappend groups $nearest [list $iterm $x [expr {double($y) / $dbu}]]
+  }
+
+  set gate_box [$gate getBBox]
+  set set_root_net [trunk_buffer ${stem}_clock_root BUFx24_ASAP7_75t_L \
+    [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0 / $dbu}] [expr {double([$gate_box yMin]) / $dbu - 1.0}] $gate_net]
+  set set_root [$block findInst ${stem}_clock_root]
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $set_root} {
+      $iterm disconnect
+    }
+  }
+  foreach side {west east} {
+    set side_columns {}
+    foreach column [dict keys $groups] {
+      if {($side eq "west") == ($column < $centre)} {
+        lappend side_columns $column
+      }
+    }
+    if {[llength $side_columns] == 0} {
+      continue
+    }
+    set half_x [expr {[tcl::mathop::+ {*}$side_columns] / double([llength $side_columns])}]
+    set half_net [trunk_buffer ${stem}_clock_$side BUFx24_ASAP7_75t_L $half_x $trunk_y $set_root_net]
+    foreach column $side_columns {
+      set loads [dict get $groups $column]
+      lassign [centre_of $loads] column_x column_y
+      set column_net [trunk_buffer ${stem}_clock_column_$column BUFx16f_ASAP7_75t_L $column_x $column_y $half_net]
+
+      set registers {}
+      set stretches [dict create]
+      foreach load $loads {
+        if {[string match ICG* [[[[lindex $load 0] getInst] getMaster] getName]]} {
+          lassign [[[lindex $load 0] getInst] getLocation] x y
+          dict lappend stretches [expr {int($y / $dbu / 28.0)}] [list [lindex $load 0] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        } else {
+          lappend registers $load
+        }
+      }
+      if {[llength $registers] > 0} {
+        lassign [centre_of $registers] register_x register_y
+        set register_net [trunk_buffer ${stem}_clock_registers_$column BUFx16f_ASAP7_75t_L \
+          $register_x $register_y $column_net]
+        foreach load $registers {
+          [lindex $load 0] connect $register_net
+        }
+        lappend ::set_column_nets $register_net
+      }
+      dict for {stretch stretch_loads} $stretches {
+        lassign [centre_of $stretch_loads] x y
+        set stretch_net [trunk_buffer ${stem}_clock_gates_${column}_$stretch BUFx12f_ASAP7_75t_L $x $y $column_net]
+        foreach load $stretch_loads {
+          [lindex $load 0] connect $stretch_net
+        }
+        lappend ::set_gate_nets $stretch_net
+      }
+    }
+  }
+  utl::info FLW 52 [format "%s: %d columns, %d loads of which %d gates" [$gate getName] [llength $columns] \
+    $load_count $gate_count]
+}
+
 # The top's own registers, latches and fine-grained gates hang on one tap
 # at the centre, from which the tree builder makes the register tree.
 # STREAM REGISTERS
-# The streams' first register stage is the top's port registers and lies in
-# the north strip across the die's width. On the register tree, which starts
-# in the routing band and climbs over the SRAM band, it arrived 95 ps after
-# the mean on the third routed top. It hangs on a tap of its own at the
-# trunk's root, just under the north strip: its flops, and the fine-grained
-# gates whose every register is one of them.
-proc stream_register {name} {
-  return [string match {u_strm*_fanout.gen_stage\[0\].*} [string map {\\ {}} $name]]
+# Both register stages of each stream are the top's port registers and lie
+# above their own partition, some 170 um from the next stream's. Under the
+# tree builder's one tree for all four streams the streams' means came out
+# 70 ps apart (the first stage on run I's tree stage) and 130 ps apart on
+# the register tree (the second). They hang on a distribution of their own
+# from a tap at the trunk's root: one buffer for each half of the die and
+# one at the centre of each stream's registers, so that the four streams lie
+# at about the same wire length from the tap. The tree builder makes the
+# trees below the stream buffers. A fine-grained gate joins its stream when
+# every register it clocks is one of the stream's.
+proc stream_index {name} {
+  if {[regexp {^u_strm(\d+)_fanout\.} [string map {\\ {}} $name] -> index]} {
+    return $index
+  }
+  return ""
 }
 proc stream_gate {inst} {
-  set found 0
+  set index ""
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {![stream_register [[$iterm getInst] getName]]} {
-      return 0
+    set register_index [stream_index [[$iterm getInst] getName]]
+    if {$register_index eq "" || ($index ne "" && $register_index ne $index)} {
+      return ""
     }
-    incr found
+    set index $register_index
   }
-  return [expr {$found > 0}]
+  return $index
 }
-set stream_sinks {}
+set stream_groups [dict create]
 set other_sinks {}
 foreach iterm $register_sinks {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] ? [stream_gate $inst] : [stream_register [$inst getName]]} {
-    lappend stream_sinks $iterm
+  set index [expr {[string match ICG* [[$inst getMaster] getName]] ? [stream_gate $inst] : [stream_index [$inst getName]]}]
+  if {$index ne ""} {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend stream_groups $index [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   } else {
     lappend other_sinks $iterm
   }
 }
-if {[llength $stream_sinks] == 0} {
-  utl::error FLW 51 "no stream register found on the core clock root"
+if {[dict size $stream_groups] != 4} {
+  utl::error FLW 51 "found registers of [dict size $stream_groups] streams on the core clock root, 4 expected"
 }
-set ::stream_tap [trunk_buffer clock_tap_streams $::plan(trunk_master) $centre [expr {$sram_top + 4.0}] $spine]
-foreach iterm $stream_sinks {
-  $iterm disconnect
-  $iterm connect $::stream_tap
+set ::stream_tap [trunk_buffer clock_tap_streams $::plan(trunk_master) $centre [expr {$trunk_y + 3.0}] $spine]
+set ::stream_nets {}
+set stream_sink_count 0
+foreach side {west east} indices {{0 1} {2 3}} {
+  set points {}
+  foreach index $indices {
+    lappend points [centre_of [dict get $stream_groups $index]]
+  }
+  lassign [centre_of [lmap point $points {list {} {*}$point}]] half_x half_y
+  set half_net [trunk_buffer clock_streams_$side BUFx16f_ASAP7_75t_L $half_x $half_y $::stream_tap]
+  foreach index $indices point $points {
+    set stream_net [trunk_buffer clock_stream$index BUFx16f_ASAP7_75t_L {*}$point $half_net]
+    foreach load [dict get $stream_groups $index] {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $stream_net
+      incr stream_sink_count
+    }
+    lappend ::stream_nets $stream_net
+  }
 }
 
 set ::register_tap [trunk_buffer clock_tap_registers $::plan(trunk_master) $centre [expr {$trunk_y - 3.0}] $centre_net]
@@ -176,7 +333,7 @@ foreach iterm $other_sinks {
   $iterm disconnect
   $iterm connect $::register_tap
 }
-utl::info FLW 36 "trunk: [llength $partitions] partition taps, [llength $set_gates] set gates, [llength $stream_sinks] stream tap sinks, [llength $other_sinks] register tree sinks, [llength $::trunk_macros] SRAM clock pins held back"
+utl::info FLW 36 "trunk: [llength $partitions] partition taps, [llength $set_gates] set gates, $stream_sink_count stream sinks, [llength $other_sinks] register tree sinks, [llength $::trunk_macros] SRAM clock pins held back"
 
 # TRUNK RULE
 # Spine and branches get double width and double spacing on M6 and M7,
@@ -219,8 +376,8 @@ utl::info FLW 40 "$swapped fine-grained gates sized up to ICGx3"
 
 # LEAF TREES
 # The tree builder gets exactly the nets below the taps: the register tap,
-# each set gate's output, every fine-grained gate's output under them, and
-# the ring clock. Left out, a gated net would get no tree at all.
+# the set trees' register roots, every fine-grained gate's output under
+# them, and the ring clock. Left out, a gated net would get no tree at all.
 proc gated_nets {net} {
   set found [list [$net getName]]
   foreach iterm [$net getITerms] {
@@ -231,9 +388,15 @@ proc gated_nets {net} {
   }
   return $found
 }
-set tree_nets [concat [gated_nets $::register_tap] [gated_nets $::stream_tap]]
-foreach gate $set_gates {
-  lappend tree_nets {*}[gated_nets [[$gate findITerm GCLK] getNet]]
+set tree_nets [gated_nets $::register_tap]
+foreach stream_net $::stream_nets {
+  lappend tree_nets {*}[gated_nets $stream_net]
+}
+foreach column_net $::set_column_nets {
+  lappend tree_nets {*}[gated_nets $column_net]
+}
+foreach gate_net $::set_gate_nets {
+  lappend tree_nets {*}[lrange [gated_nets $gate_net] 1 end]
 }
 
 set ring_root [[[$block findBTerm ring_clk] getNet] getITerms]
