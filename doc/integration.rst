@@ -128,6 +128,95 @@ Resets and modes
   from ``scan_in[i]`` through the top's chain and then each partition, west to
   east, to ``scan_out[i]``.
 
+Scan
+~~~~
+
+- Shift is entered with ``scan_mode`` and ``scan_en`` at 1 and scan_clk on
+  its west pin. ``scan_mode`` switches every clock mux to scan_clk and
+  holds the reset synchronizers' outputs to their pins, so it must settle
+  before the first shift edge and stay for the whole test. ``scan_en``
+  selects the scan inputs and opens every clock gate's test enable.
+- Capture is a ``scan_en`` low cycle with ``scan_mode`` still at 1. To
+  leave test, every reset is held asserted while ``scan_mode`` returns to
+  0, so that each synchronizer's output stays low as it switches from its
+  pin to its second stage, and the resets are then released as in
+  functional start-up.
+- Each external chain passes the top's chain, a lockup latch into each
+  partition and the partition's chain, and ends in the flop ``scan_end_i``,
+  which drives ``scan_out[i]`` through one buffer. Chains are at most 10,181
+  flops long on the routed top of run F.
+- The scan budgets are 5 ns in and out against scan_clk's 10 ns period.
+
+Supply and static drop
+----------------------
+
+- One supply pair, VDD and VSS. The block's supply pins are its M7 straps
+  (0.544 um wide, VDD and VSS 0.224 um apart, pairs every 10.8 um across the
+  whole width), which the hub's grid must strap from M8 with vias at every
+  crossing.
+- Static drop is shared out as 1.5% per rail in the partition and 1.5% at
+  the top, so the block takes 3% of VDD per rail from the hub's budget,
+  measured from the M7 pins, with 3 mW per fakeram7_256x256 and 1.5 mW per
+  fakeram_256x64.
+- Measured: 0.224% on VSS in the partition routed on the flow of commit
+  1f6d765 (signoff ir), and 1.642% on VSS at the top of run F, which fails
+  its share. The top's flow now straps the SRAM channels, where that drop
+  was; signoff ir has not been run on it.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M7 over the whole outline except the pins, so
+the hub routes over the block on M8 and M9 only, and places no cell inside
+the outline. Signal pins are on M5 on the north and south edges and on M4
+on the west edge (``rcu_top.lef``), and the hub reaches them from outside
+the outline on those layers.
+
+Idle power
+----------
+
+All four ports in passthrough (idle) against two ports re-encoding and two
+in passthrough (full load), standard cells only, typical corner, activity
+from the bench's idle and workload runs annotated on the routed netlists
+(``runs/power_breakdown.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - idle (mW)
+     - full load (mW)
+     - ratio
+   * - four partitions (flow of commit 1f6d765)
+     - 19.9
+     - 60.7
+     - 32.8%
+   * - top of run F with its four partitions
+     - 25.5
+     - 73.6
+     - 34.7%
+
+The specification asks for at most 18%. The clock of the path that runs in
+passthrough is 12.4 of the partitions' 19.9 mW at idle.
+
+What the hub must keep
+----------------------
+
+- The pin positions and layers of ``rcu_top.lef``, and the clock entry
+  points: ``core_clk`` at the north centre, each ``portN_clk`` under its
+  partition on the south edge, ``ring_clk`` and ``scan_clk`` on the west
+  edge.
+- The core_clk latency of the block's port registers, as the Liberty views
+  give it, against the hub's stream router and link layers; the port clocks
+  and ring_clk are asynchronous to core_clk, so only their own latencies
+  matter to the hub's interfaces on them.
+- The interface budgets above, with BUFx2 drivers and 10 fF loads at the
+  pins, and the reset minimum lengths.
+
+The block leaves to the hub the clock sources and their jitter, the reset
+sequencing across domains beyond each reset's minimum length, the tester's
+control of ``scan_mode`` and ``scan_en``, and the grid above M7.
+
 Hand-off views
 --------------
 
