@@ -66,6 +66,7 @@ own-checks:
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory check-flat_timing || status=1; \
+	$(MAKE) --no-print-directory check-flat_clocks || status=1; \
 	$(MAKE) --no-print-directory rcu_port-clocks || status=1; \
 	exit $$status
 

@@ -107,3 +107,41 @@ check-flat_timing:
 	  FLAT_PART_INSTANCES="u_port0 u_port1 u_port2 u_port3" \
 	  FLAT_MODES="$(FLAT_MODES)" FLAT_CORNERS="$(FLAT_CORNERS)" \
 	  sh checks/flat_timing.sh build/checks/rcu_top/flat_timing
+
+# FLAT CLOCKS
+# core_clk at every sink, the six regional gates and each port clock from its
+# partition pin, on the same flat design in functional mode, one corner a
+# session. The limits are the specification's.
+FLAT_CLOCKS_CORNERS ?= slow fast
+FLAT_CORE_INSERTION ?= 590
+FLAT_CORE_SKEW ?= 100
+FLAT_GATE_WINDOW ?= 40
+FLAT_PORT_INSERTION ?= 350
+FLAT_PORT_SKEW ?= 80
+FLAT_CLOCKS_WORK ?= build/checks/rcu_top/flat_clocks
+
+.PHONY: check-flat_clocks
+check-flat_clocks:
+	mkdir -p $(FLAT_CLOCKS_WORK); \
+	status=0; \
+	for corner in $(FLAT_CLOCKS_CORNERS); do \
+	  log=$(FLAT_CLOCKS_WORK)/flat_clocks_$$corner.log; \
+	  FLAT_TOP=rcu_top FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PART_NETLIST=$(PORT_NETLIST) FLAT_PART_SPEF=$(PORT_SPEF) \
+	    FLAT_PART_INSTANCES="u_port0 u_port1 u_port2 u_port3" \
+	    FLAT_SDC=constraints/rcu_top.func.sdc FLAT_CORNER=$$corner \
+	    FLAT_CORE_INSERTION=$(FLAT_CORE_INSERTION) FLAT_CORE_SKEW=$(FLAT_CORE_SKEW) \
+	    FLAT_GATE_WINDOW=$(FLAT_GATE_WINDOW) FLAT_PORT_INSERTION=$(FLAT_PORT_INSERTION) \
+	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) \
+	    sta -no_init -exit checks/flat_clocks.tcl > $$log 2>&1; \
+	  line=$$(grep "^CHECK flat_clocks" $$log | tail -1); \
+	  if [ -z "$$line" ]; then \
+	    line="CHECK flat_clocks FAIL corner $$corner did not finish, see $$log"; \
+	  fi; \
+	  echo "$$line"; \
+	  case "$$line" in \
+	    "CHECK flat_clocks PASS "*) ;; \
+	    *) status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
