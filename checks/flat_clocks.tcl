@@ -80,6 +80,52 @@ proc report_arrivals {label arrivals} {
   return [list $max $min $mean $skew]
 }
 
+# PARASITICS
+# A net that neither SPEF annotates would be timed as an ideal wire, and on
+# the clock network that hides insertion. A driver without parasitics passes
+# only when nothing else is on its net, as with the trees' dummy loads,
+# spare cells and unused SRAM outputs.
+set unannotated_drivers 0
+set bare_nets 0
+if {![info exists ::parasitics_missing]} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation_report [sta::redirect_string_end]
+  # A dangling output has no net, and get_nets warns of it even with -quiet.
+  suppress_msg 101
+  foreach line [split $annotation_report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    incr unannotated_drivers
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] != 1} {
+      set driver [get_pins -quiet [string map {\\ {}} $name]]
+    }
+    if {[llength $driver] != 1} {
+      set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] != 1} {
+      fail "unannotated driver $name not found"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] < 2} {
+      continue
+    }
+    incr bare_nets
+    if {$bare_nets <= 20} {
+      puts "FAIL net of $name has loads and no parasitics"
+    }
+  }
+  unsuppress_msg 101
+  if {$bare_nets > 0} {
+    fail "$bare_nets nets with loads and no parasitics"
+  }
+}
+puts "PARASITICS unannotated_drivers $unannotated_drivers with_loads $bare_nets"
+
 # OTHER CLOCKS' REGISTERS
 # all_registers -clock also follows a clock through the scan inputs of the
 # port and ring clock muxes, which case analysis has shut, so it cannot
