@@ -307,6 +307,15 @@ estimates.
      - \-
      - \-
      - coverage 99.78% / 99.65% (top), 99.75% / 99.60% (partition)
+   * - `flat_clocks`_
+     - both
+     - flat clock check on the routed top of run F and the partition routed on the flow of 1f6d765
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - core_clk 592.9 to 898.7 ps at SS (skew 305.8), 365.5 to 567.8 ps at FF; regional gate window 100.3 ps at SS
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -338,3 +347,4 @@ estimates.
 .. _eco_incremental: eco_incremental.rst
 .. _power_breakdown: power_breakdown.rst
 .. _bench_closure: bench_closure.rst
+.. _flat_clocks: flat_clocks.rst
