@@ -117,6 +117,13 @@ the two groups differ in placement as well. Figures are the stage's own
      - 550.3 / 641.0 / 656.1 (1,052 sinks)
      - 8,883 + 127
      - -4.3
+   * - t16, t15 with the streams on the set trees' target
+     - 523.9 / 619.4 / 668.5
+     - 525.9 / 614.4 / 662.4
+     - 434.5 / 536.3 / 670.4
+     - 499.2 / 590.0 / 605.0
+     - 8,363 + 124
+     - +12.8
 
 Read by group on t15's database (functional mode, SS): the 16 macro clock
 pins 523.9 to 572.8 ps, the four streams' stage means 598 to 655 ps, the
@@ -137,6 +144,19 @@ SS) sit ahead of the first-stage registers, while the same path reads +96
 to +123 ps of scan hold at FF on the global route, so the chain was sized
 for a skew that the route no longer has. Run I's global route, on the old
 views, read +7.0 ps.
+
+The chain comes from scan mode. The tester's inputs change at the mean
+scan_clk arrival (minimum input delay 0), and on t15's tree-stage database
+the stream registers took scan_clk 155 ps after that mean at FF, since the
+stream tree was padded to a target 60 ps after the set trees' to win input
+setup on run E. The stage's hold repair sized the shared chain of main and
+skid registers for that lead: after the stage the path reads +82 ps (main)
+and +44 ps (skid) of scan hold at FF on placement parasitics, and the same
+chain costs about 480 ps at SS in functional mode. t16 pads the streams to
+the set trees' own target instead; without the chain the input paths have
+some 600 ps of setup to spare, and the port registers sit nearer the
+level's mean, which signoff's port-skew rule counts. Its global route was
+not run (memory, below).
 
 t15's global route was killed by the kernel for memory (signal 9 at 8.7 GB,
 13 min in, beside the partition's detailed route at 35 GB), so the stream

@@ -193,11 +193,13 @@ if {[info exists ::env(RCU_PARTITION_CORE_PS)] && $::env(RCU_PARTITION_CORE_PS) 
 # came out 33 to 50 ps earlier (runs/top_route4.rst), so its head is padded
 # to a target this much earlier.
 set ::plan(register_tree_lead) 60
-# The stream registers' tree came out about 100 ps earlier after routing
-# than at the tree stage on run E (runs/top_route4.rst), the opposite of the
-# register tree's shift, and its registers missed input setup by 29.8 ps at
-# SS 108 ps before the mean; it is padded to a target this much later.
-set ::plan(stream_tree_lead) -60
+# The stream registers are padded to the set trees' own target. A later
+# target (60 ps, from run E's input setup miss) made the scan-mode hold of
+# every stream input longer than the clock lead itself: tester inputs
+# change at the mean scan_clk arrival, the stream registers took it 155 ps
+# later at FF, and the tree stage's chain of about 15 hold buffers then cost
+# 44 ps of functional setup at SS (runs/top_set_trees.rst).
+set ::plan(stream_tree_lead) 0
 set ::plan(trunk_master) BUFx12f_ASAP7_75t_L
 set ::plan(pad_master) BUFx4_ASAP7_75t_L
 set ::plan(tree_buffers) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
