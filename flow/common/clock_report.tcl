@@ -40,6 +40,11 @@ foreach {clock_name cap skew_limit} $::env(CLOCK_LIMITS) {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "rcu_port"} {
       continue
     }
+    # The timer's register query returns registers of every clock, so each
+    # pin is kept only if the clock reaches it.
+    if {$clock_name ni [lmap pin_clock [get_property $pin clocks] {get_full_name $pin_clock}]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       puts "FAIL $clock_name: [get_full_name $pin] has no arrival"
