@@ -28,6 +28,18 @@ CASES = [
     # 512 lines in one slice row, so line counts reach bit 9
     ("tall", cases.geometry(3, 512, slices=2), cases.rate(128, 1, 7, 2, 256, -256),
      cases.rate(96, 2, 7, 1, 128, -128), "tall"),
+    # The widest slice with a part group, whose line end reaches the last
+    # word of the line buffer
+    ("edge", cases.geometry(2303, 2, slices=2), cases.rate(128, 2, 7, 2, 384, -384),
+     cases.rate(96, 3, 7, 1, 192, -192), "edge"),
+    # Lines of one line-buffer word, so that each line's first pops wait for
+    # the end of the line above. Every line starts with MMAP, and its first
+    # pixel above differs from the one two lines up.
+    ("sliver", cases.geometry(6, 32, slices=2), cases.rate(384, 0, 3, 3, 200, -200),
+     cases.rate(128, 2, 7, 1, 96, -96), "sliver"),
+    # Line ends just past pixel 1,024, where pixel positions carry into bit 10
+    ("carry", cases.geometry(1032, 4, slices=2), cases.rate(128, 2, 7, 2, 384, -384),
+     cases.rate(96, 3, 7, 1, 192, -192), "carry"),
 ]
 
 
