@@ -18,6 +18,9 @@ module rcu_top_tb;
   localparam real PORT_RESET_NS = 200.0;
   localparam real RING_RESET_NS = 400.0;
 
+  // Scan shift clock period, in ns
+  localparam real SCAN_PERIOD_NS = 10.0;
+
   // Rising core_clk edges after core_rst_n rises at which strmN_ready is
   // still low: the release passes two synchronizer stages and the fan-out's
   // ready register
@@ -133,9 +136,18 @@ module rcu_top_tb;
   );
 
   // STREAMS AND LINKS
+  // The stream and link models run on the clock that the block's ports run
+  // on, which is scan_clk in scan mode.
+  logic source_clk;
+  logic sink_clk [PORTS];
+
+  assign source_clk = scan_mode ? scan_clk : core_clk;
+
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
+    assign sink_clk[p] = scan_mode ? scan_clk : port_clk[p];
+
     rcu_tb_source #(.PORT(p)) u_source (
-      .clk(core_clk),
+      .clk(source_clk),
       .rst_n(core_rst_n),
       .ready(strm_ready[p]),
       .data(strm_data[p]),
@@ -147,7 +159,7 @@ module rcu_top_tb;
     );
 
     rcu_tb_sink #(.PORT(p)) u_sink (
-      .clk(port_clk[p]),
+      .clk(sink_clk[p]),
       .port_rst_n(port_rst_n[p]),
       .core_rst_n(core_rst_n),
       .data(tx_data[p]),
@@ -209,6 +221,16 @@ module rcu_top_tb;
     wait (clocks_on);
     #(phase_ns[3]);
     forever #(port_half_ns[3]) port_clk[3] = ~port_clk[3];
+  end
+
+  bit scan_clock_on = 1'b0;
+
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b0;
+    end
   end
 
   function automatic void set_port_periods(real p0, real p1, real p2, real p3);
@@ -1217,16 +1239,36 @@ module rcu_top_tb;
     end
   endtask
 
+  // The sustained rate of a two-slice case at the link, from its second frame
+  function automatic void check_link_rate(int port, string name);
+    int c;
+    real rate;
+    real resolution;
+    c = find_case(name);
+    if (c < 0 || !case_reencodes(c)) begin
+      return;
+    end
+    rate = line_rate(port, c, 1'b1);
+    resolution = line_resolution(port, c, 1'b1);
+    $display("case %s: %0.1f Mpixel/s at the link, resolution %0.1f (core_clk %0.2f ns, port %0d clock %0.2f ns)",
+             name, rate, resolution, real'(core_period_ps) / 1000.0, port, real'(port_period_ps[port]) / 1000.0);
+    if (case_pic_width[c] == 2 * int'(case_param[c][0]) && rate < PORT_RATE - resolution) begin
+      fail($sformatf("case %s re-encodes at %0.1f Mpixel/s, below %0.0f by more than the resolution of %0.1f",
+                     name, rate, PORT_RATE, resolution));
+    end
+  endfunction
+
   // Every decoder mode, widths that are not a multiple of three, one slice,
   // the clamp (R4) and a high source bits per pixel (R2). Cases of several
   // lines are bit-exact only if each line buffer restarts its pop and push
   // counts on its own (R3). Both ports run case wide, so that each port's
   // engines see pixel positions past 1,024, and case odd, so that each
-  // engine ends its lines with a part group.
+  // engine ends its lines with a part group. Port 1 also runs the widest
+  // slice with a part group (edge), fed one word in 16 cycles so that each
+  // line starts well after the line above has been pushed, and slices whose
+  // lines end just past pixel 1,024 (carry) at full rate. Port 0 holds set
+  // A and runs lines whose ends its decoders skip (tail).
   task automatic test_cases_a();
-    int c;
-    real rate;
-    real resolution;
     set_port_periods(1.6, 1.9, 7.3, 10.0);
     start_up();
     feed(2, KIND_SYNTHETIC, 0, 64);
@@ -1239,25 +1281,21 @@ module rcu_top_tb;
         run_case(0, "odd");
         run_case(0, "white");
         run_case(0, "wide");
+        run_case(0, "tail");
       end
       begin
         run_case(1, "one");
         run_case(1, "hibpp", 3);
         run_case(1, "wide");
         run_case(1, "odd");
+        source_duty[1] = 16;
+        run_case(1, "edge");
+        source_duty[1] = 256;
+        run_case(1, "carry", 2);
       end
     join
-    c = find_case("hibpp");
-    if (c >= 0 && case_reencodes(c)) begin
-      rate = line_rate(1, c, 1'b1);
-      resolution = line_resolution(1, c, 1'b1);
-      $display("case hibpp: %0.1f Mpixel/s at the link, resolution %0.1f (core_clk %0.2f ns, port 1 clock %0.2f ns)",
-               rate, resolution, real'(core_period_ps) / 1000.0, real'(port_period_ps[1]) / 1000.0);
-      if (case_pic_width[c] == 2 * int'(case_param[c][0]) && rate < PORT_RATE - resolution) begin
-        fail($sformatf("case hibpp re-encodes at %0.1f Mpixel/s, below %0.0f by more than the resolution of %0.1f",
-                       rate, PORT_RATE, resolution));
-      end
-    end
+    check_link_rate(1, "hibpp");
+    check_link_rate(1, "carry");
     feed_on[2] = 1'b0;
     feed_on[3] = 1'b0;
     drain_all();
@@ -1347,8 +1385,9 @@ module rcu_top_tb;
 
   // Two slices of 2,304 pixels (R1), two slice rows, a last group of one
   // pixel on lines with a line above, ICH groups on history entries that the
-  // line has not filled, a frame of 512 lines, coded chunks of more than 64
-  // words and frames queued behind a stopped link. Ports 2 and 3 re-encode
+  // line has not filled, a frame of 512 lines, lines of one line-buffer word
+  // that differ from the line two above, coded chunks of more than 64 words
+  // and frames queued behind a stopped link. Ports 2 and 3 re-encode
   // here, because every port holds its own engines and the other runs
   // re-encode mostly on ports 0 and 1.
   task automatic test_cases_b();
@@ -1362,6 +1401,7 @@ module rcu_top_tb;
         run_case(2, "wide");
         run_case(2, "slices2x");
         run_case(2, "tall");
+        run_case(2, "sliver");
         run_backlog(2);
       end
       begin
@@ -1708,8 +1748,8 @@ module rcu_top_tb;
 
   // RESETS IN TRAFFIC
   // SCAN-MODE RESET
-  // In scan mode every clock root carries scan_clk, held low here, and the
-  // reset pin passes the synchronizers. With no edge at all, strmN_ready
+  // In scan mode every clock root carries scan_clk, held low at first, and
+  // the reset pin passes the synchronizers. With no edge at all, strmN_ready
   // must follow core_rst_n at once and come back when it rises.
   task automatic scan_mode_reset();
     logic [PORTS-1:0] ready_before;
@@ -1740,6 +1780,17 @@ module rcu_top_tb;
         fail($sformatf("scan-mode reset: strm%0d_ready did not follow the release of core_rst_n", p));
       end
     end
+
+    // With the pin high no logic is in reset, so frames pass while scan_clk
+    // runs. Port 0 still requests re-encode, so ports 1 to 3 carry them.
+    scan_clock_on = 1'b1;
+    for (int p = 1; p < PORTS; p++) begin
+      void'(send_synthetic(p, 4));
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      drain_port(p, 5000.0);
+    end
+    scan_clock_on = 1'b0;
   endtask
 
   task automatic test_reset();
@@ -2181,7 +2232,8 @@ module rcu_top_tb;
     case (test_name)
       "sweep": watchdog_us = 400.0;
       "ring": watchdog_us = 250.0;
-      "workload", "idle", "cases_a", "cases_b": watchdog_us = 100.0;
+      "cases_a": watchdog_us = 120.0;
+      "workload", "idle", "cases_b": watchdog_us = 100.0;
       default: watchdog_us = 150.0;
     endcase
     $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);

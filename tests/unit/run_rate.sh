@@ -28,7 +28,7 @@ failed=0
 for test in $tests; do
   log="$out/$test.log"
   "$out/obj/rcu_rate_tb" +verilator+seed+1 +test="$test" +period_ns=1.25 > "$log" 2>&1 || true
-  grep -E "^(case hibpp|re-encode rate|engine rate: port [0-9],|ERROR|BENCH|RATE)" "$log"
+  grep -E "^(case [a-z0-9]+: [0-9.]+ Mpixel|re-encode rate|engine rate: port [0-9],|ERROR|BENCH|RATE)" "$log"
   if grep -q "^BENCH PASS" "$log" && grep -q "^RATE PASS" "$log"; then
     echo "$test: pass"
   else
