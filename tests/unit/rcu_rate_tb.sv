@@ -15,6 +15,7 @@ package rcu_rate_pkg;
     int     rate_wait;
     int     gate_wait;
     int     other_wait;
+    int     duty;          // source words offered in 256 cycles, at the first group
   } frame_record_t;
 
   frame_record_t records [$];
@@ -60,7 +61,7 @@ module rcu_rate_engine #(
     cycle++;
     if (run_begin) begin
       steady = 1'b0;
-      frame = '{PORT, ENGINE, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+      frame = '{PORT, ENGINE, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     end else if (steady && run && lines_left != 16'd0) begin
       if (!gate_open) begin
         frame.gate_wait++;
@@ -84,6 +85,7 @@ module rcu_rate_engine #(
         frame.width = int'(width);
         frame.lines = int'(lines);
         frame.bpp16 = int'(bpp16);
+        frame.duty = rcu_tb_pkg::source_duty[PORT];
       end
       frame.pixels += int'(valid_count);
       if (last && lines_left == 16'd1) begin
@@ -133,7 +135,8 @@ module rcu_rate_tb;
 
   // JUDGED PORTS
   // The workload's re-encoding ports and port 1 of run cases_a have their
-  // links always ready, so no engine there may lose a cycle.
+  // links always ready, so no engine there may lose a cycle. A frame whose
+  // source offers fewer words than the engines take is not judged.
   string test_name;
   bit judged [PORTS];
   int problems = 0;
@@ -178,7 +181,7 @@ module rcu_rate_tb;
       spans[e] = 0;
     end
     foreach (records[i]) begin
-      if (records[i].port == port && case_of(records[i]) == name) begin
+      if (records[i].port == port && case_of(records[i]) == name && records[i].duty >= 256) begin
         pixels[records[i].engine] += real'(records[i].pixels);
         cycles[records[i].engine] += real'(records[i].span);
         spans[records[i].engine]++;
@@ -197,7 +200,7 @@ module rcu_rate_tb;
 
   function automatic int width_of(int port, string name);
     foreach (records[i]) begin
-      if (records[i].port == port && case_of(records[i]) == name) begin
+      if (records[i].port == port && case_of(records[i]) == name && records[i].duty >= 256) begin
         return records[i].width;
       end
     end
@@ -229,7 +232,7 @@ module rcu_rate_tb;
       $display("engine rate: port %0d engine %0d, case %s: %0d pixels in %0d cycles, lost cycles: output %0d, line buffer %0d, rate buffer %0d, gate %0d, other %0d",
                records[i].port, records[i].engine, case_of(records[i]), records[i].pixels, records[i].span,
                records[i].output_wait, records[i].line_wait, records[i].rate_wait, records[i].gate_wait, records[i].other_wait);
-      if (judged[records[i].port] && waits(records[i]) > 0) begin
+      if (judged[records[i].port] && records[i].duty >= 256 && waits(records[i]) > 0) begin
         $display("ERROR: port %0d engine %0d lost %0d cycles in a frame of case %s", records[i].port, records[i].engine,
                  waits(records[i]), case_of(records[i]));
         problems++;
@@ -242,7 +245,7 @@ module rcu_rate_tb;
       end
       names.delete();
       foreach (records[i]) begin
-        if (records[i].port == p && !listed(names, case_of(records[i]))) begin
+        if (records[i].port == p && records[i].duty >= 256 && !listed(names, case_of(records[i]))) begin
           names.push_back(case_of(records[i]));
         end
       end
