@@ -1385,9 +1385,9 @@ module rcu_top_tb;
 
   // Two slices of 2,304 pixels (R1), two slice rows, a last group of one
   // pixel on lines with a line above, ICH groups on history entries that the
-  // line has not filled, a frame of 512 lines, lines of one line-buffer word
-  // that differ from the line two above, coded chunks of more than 64 words
-  // and frames queued behind a stopped link. Ports 2 and 3 re-encode
+  // line has not filled, a frame of 512 lines, coded chunks of more than 64
+  // words, frames queued behind a stopped link and lines of one line-buffer
+  // word that differ from the line two above. Ports 2 and 3 re-encode
   // here, because every port holds its own engines and the other runs
   // re-encode mostly on ports 0 and 1.
   task automatic test_cases_b();
@@ -1401,8 +1401,8 @@ module rcu_top_tb;
         run_case(2, "wide");
         run_case(2, "slices2x");
         run_case(2, "tall");
-        run_case(2, "sliver");
         run_backlog(2);
+        run_case(2, "sliver");
       end
       begin
         run_case(3, "wide");
