@@ -316,6 +316,15 @@ estimates.
      - \-
      - \-
      - core_clk 592.9 to 898.7 ps at SS (skew 305.8), 365.5 to 567.8 ps at FF; regional gate window 100.3 ps at SS
+   * - `bench_closure`_ (surviving mutants)
+     - both
+     - tests for the surviving mutants; signoff bench and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants 29 of 30 and 16 of 20 (top), 30 of 30 and 18 of 20 (partition)
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
