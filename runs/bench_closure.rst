@@ -398,6 +398,10 @@ Caught
   chase it, and the mutant holds those pops until the line above ends.
   ``cases_a`` now reads the link rate of ``carry`` as it reads that of
   ``hibpp``: 800.2 Mpixel/s with a resolution of 0.5 on the committed RTL.
+  The rate testbench, built on the scratch copy, counts the held pops as
+  lost cycles of engine 0 (``line buffer 708`` in each frame of
+  ``carry``, 177 a line) and fails, while the frames of ``edge`` that it
+  no longer judges stay out of its verdict.
 - Top 7. The interface document allows a line-buffer request at most once
   in two consecutive cycles. The mutant's pop comes in the cycle after the
   push that ends a line, meets the word write at the macro and returns the
@@ -547,6 +551,13 @@ Folders are under ``/var/cache/topaz-mut``. A detailed route held about
        -j 2``
      - SIGNOFF PARTIAL, 4 of 4 pass; survivors 99 and 102
      - 14 min
+   * - ``so_cov``, ``so_cov_port``
+     - ``signoff run signoff/rcu_top.toml --only coverage -j 2``, and the
+       same on ``signoff/rcu_port.toml``
+     - SIGNOFF PARTIAL, coverage passes at both levels as before: lines
+       99.78% (1,848 of 1,852) and branches 99.65% (859 of 862) at the top,
+       99.75% and 99.60% in the partition
+     - 3 min each
 
 .. list-table::
    :header-rows: 1
@@ -604,10 +615,5 @@ Not checked
   capture cycle. Shifting is covered by the scan shift simulation, not by
   the bench.
 - Signoff's gatesim check was not run on the tests for the surviving
-  mutants, so the scan-mode frames and the new cases have not run on the
-  netlists.
-- Coverage was last measured in run ``so_top``, with ``sliver`` ahead of
-  the backlog, and not after the change of order.
-- The rate testbench's exemption for frames fed below the engines' rate
-  was run on the committed RTL only. Its build against the scratch copy
-  was stopped to free memory, so it was not seen to fail on survivor 111.
+  mutants, because the checkout they were made in holds no netlists. The
+  scan-mode frames and the new cases have not run on the netlists.
