@@ -324,8 +324,18 @@ if {$repaired > 0 || [llength $markers] > 0} {
     if {$attempt >= 3 || ![string match {*DRT-1231*} $message]} {
       utl::error FLW 864 "eco: detailed route stopped: $message"
     }
+    # The error carries only its code; the pin is named in the session's
+    # log, which the flow writes as the session runs.
+    set log_text ""
+    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if {[file exists $log_file]} {
+      set log_channel [open $log_file]
+      set log_text [read $log_channel]
+      close $log_channel
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$message\n$log_text"]
     set found 0
-    foreach token [regexp -all -inline {[^\s'\"]+/[^\s'\"]+} $message] {
+    foreach {line token} $pins {
       set iterm [$block findITerm $token]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
         set net [$iterm getNet]
