@@ -1014,6 +1014,12 @@ power analysis. The worst node of either net is a partition's own pin node
 (3.51 mV), which stands for the partition's grid. Signoff's ir check has
 not been run on the new grid, which needs a routed top.
 
+The partition's grid has M1 and M2 rails under every row and M5 straps
+upright and M6 straps across in VDD and VSS pairs every 5.76 um, each strap
+centred on a routing track of its layer (5.76 um is 120 M5 and 90 M6
+track pitches); its M6 straps are its supply pins, which the top's M7
+straps cross.
+
 Clock trees as built
 --------------------
 

@@ -325,6 +325,24 @@ estimates.
      - \-
      - \-
      - mutants 29 of 30 and 16 of 20 (top), 30 of 30 and 18 of 20 (partition)
+   * - `top_set_trees`_
+     - rcu_top
+     - tree stage (t14 to t17), global route (t14, t17), interim and then routed partition views
+     - func -44.0 (t14), -5.5 (t17) at global route
+     - \-
+     - func +14.4, scan +2.1 (t17)
+     - 0
+     - \-
+     - set trees 524 to 669 ps, streams 525 to 631 ps (t17, estimate)
+   * - `port_tree_route`_
+     - rcu_port
+     - routed, filled, GDS, views, whole signoff run (build p3nf, flow 04d2719, no ECO)
+     - +4.4 (signoff)
+     - 0
+     - -8.2 at FF (40 endpoints)
+     - 0
+     - 0
+     - 239,419 instances with fill, core_clk 332.5 to 428.2 ps at SS from the pin
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -357,3 +375,5 @@ estimates.
 .. _power_breakdown: power_breakdown.rst
 .. _bench_closure: bench_closure.rst
 .. _flat_clocks: flat_clocks.rst
+.. _top_set_trees: top_set_trees.rst
+.. _port_tree_route: port_tree_route.rst

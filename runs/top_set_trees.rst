@@ -162,6 +162,25 @@ t15's global route was killed by the kernel for memory (signal 9 at 8.7 GB,
 13 min in, beside the partition's detailed route at 35 GB), so the stream
 distribution is judged at the tree stage only.
 
+Routed partition's views (t17)
+------------------------------
+
+Once the partition had been routed with its scripted tree
+(``runs/port_tree_route.rst``), t17 ran the tree stage and global route of
+main's flow on t14's placement with that build's views (mean latency 329.4
+ps, so a sink target of 606 ps against 595). Tree stage: set trees as in
+t16 (their natural delay is above either target), streams 524.7 to 630.5
+ps (mean 615.5), register tree 434.5 to 670.4 ps; 8,116 + 126 shift hold
+buffers, scan hold +12.8 ps after the stage. Global route (4 threads): no
+overflow, 269 slew violations and 559 hold buffers in its repair, then::
+
+  [INFO FLW-0870] scan after global routing: setup -34.8 ps, hold 2.1 ps
+  [INFO FLW-0872] func after global routing: setup -5.5 ps, hold 14.4 ps
+
+Functional setup moved from -44.0 ps (t14) to -5.5 ps with the streams on
+the set trees' target. The scan-mode setup miss is new in this group of
+trials and was not read path by path.
+
 Not checked
 -----------
 

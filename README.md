@@ -20,18 +20,16 @@ conformance section).
 The design is **not signed off**. The RTL is frozen at commit 8a572b6. Both
 levels are routed and streamed to GDS and have had a whole signoff run:
 
-- The partition (synthesis 6059417, flow of commit 1f6d765,
-  `runs/port_signoff.rst`): timing, clocks, drc, lvs, ir, power,
-  equivalence and the RTL comparison pass; two routing violations and slew
-  on one select net stay open. The bench's `hibpp` miss is closed, and
-  gatesim now passes on both netlists (`runs/bench_closure.rst`). The size check
-  passes against the cell ceiling corrected at RTL freeze (107,263 of
-  230,000 cells, signoff size on the routed partition). A new core_clk
-  tree by script and a fan-out limit have been taken through the tree
-  stage and global route only
-  (`runs/port_clock_tree.rst`); the partition has not been routed with
-  them, so its routed figures below are still those of the flow of commit
-  1f6d765.
+- The partition (synthesis 6059417, flow of commit 04d2719, build p3nf,
+  `runs/port_tree_route.rst`) is routed with its core_clk tree by script
+  and a power grid on the routing tracks: the detailed route is clean (8
+  passes, 1 h 54 min), and its whole signoff run passes routing, drc, lvs,
+  ir, clocks, power, electrical, equivalence, crossings, the bench,
+  coverage, mutants and gatesim. Hold misses by 8.2 ps at FF on 40
+  endpoints; the routed ECO that should take it did not complete
+  (DRT-1231 on pins beside its new cells). Its core_clk registers arrive
+  332.5 to 428.2 ps after its pin at SS (485 ps mean before), over the
+  partition's 320 ps and 80 ps of skew.
 - The top on the partition's views, GDS and LEF (flow of commit f40c6ed,
   run F of `runs/top_route5.rst`, the tree stage again on the placement of
   `runs/top_route4.rst` with long clock leaves cut and the stream tap 100 ps
@@ -43,8 +41,11 @@ levels are routed and streamed to GDS and have had a whole signoff run:
   check, static drop on VSS is 1.642% against 1.5%, and 4 routing
   violations at abutted SRAM pins stay open.
 - Main's top flow has moved on from run F: a 2:1 outline, straps over the
-  SRAM channels and the rate-buffer stacks spaced for the M4 rule, taken
-  through global route only (run I, `runs/top_floorplan2.rst`).
+  SRAM channels and the rate-buffer stacks spaced for the M4 rule (run I,
+  `runs/top_floorplan2.rst`), set and stream trees with distributions of
+  their own, the lockup latches on the register tree and read-data
+  repeaters (`runs/top_set_trees.rst`), taken through global route only,
+  the last time (t17) on the routed partition's views.
 
 ## Targets and results
 
@@ -55,15 +56,15 @@ parasitics or interim partition views.
 | target | specification | measured | from |
 |---|---|---|---|
 | re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload); case `hibpp` 795.7 at the link (resolution 5.2), 800.0 at the engines over whole frames, no engine cycle lost | bench and rate testbench, RTL of commit 8a572b6, `runs/bench_closure.rst` |
-| bench | every run passes | 12 of 12 runs; coverage 99.78% of lines and 99.65% of branches | signoff run `fn_top3`, `runs/bench_closure.rst` |
+| bench | every run passes | 12 of 12 runs; coverage 99.78% of lines and 99.65% of branches; mutants 29 of 30 and 16 of 20 (top), 30 of 30 and 18 of 20 (partition) | signoff runs `fn_top3`, `so_top2`, `so_port` and the partition's whole run, `runs/bench_closure.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 48,464 routed, with trees, repair and hold buffers | signoff size and `runs/top_route5.rst` (run F) |
-| partition on synthesis 6059417 | to GDS and sign-off | routed (2 detailed-route violations after the 14-pass limit), filled, GDS, LEF and Liberty at three corners; whole signoff run: 15 checks pass, fails routing (the 2), gatesim (the hibpp miss, passing since `runs/bench_closure.rst`), electrical (slew), size (passing against the corrected ceiling) | `runs/port_signoff.rst`, flow 1f6d765 |
-| partition setup at sign-off | 0 | +6.3 ps func at SS; scan +1,369.7 ps | same |
-| partition hold at SS and FF | 0 | +7.7 ps at FF in both modes | same |
-| partition routing, DRC, LVS | 0 | 0 overflow; 2 routing violations (M3 and M4 spacing to the M5 stripes' via stacks); signoff drc and lvs pass | same |
-| partition port-register skew | within 62.5 ps of the mean | 41.8 ps at SS, 0 of 619 over; port_clk 2.3 ps | same |
-| partition power, workload at TT | \- | 16.49 mW (clock 7.90) | same |
+| partition on synthesis 6059417 | to GDS and sign-off | build p3nf (flow 04d2719): routed clean in 8 passes, filled, GDS, LEF and Liberty at three corners, without the ECO stage; whole signoff run: 24 checks pass, fails slack (hold) and record (figures of the last build, recorded again) | `runs/port_tree_route.rst` |
+| partition setup at sign-off | 0 | +4.4 ps | same |
+| partition hold at SS and FF | 0 | -8.2 ps at FF in func and scan (40 endpoints, -128.2 ps in all) | same |
+| partition routing, DRC, LVS | 0 | 0 overflow, 0 detailed-route violations; signoff routing, drc and lvs pass | same |
+| partition port-register skew | within 62.5 ps of the mean | 44.8 ps; signoff clocks pass (16 of 16) | same |
+| partition power, workload at TT | \- | 15.42 mW (16.49 on the flow of 1f6d765) | same |
 | top on the partition's views | to GDS and sign-off | routed (4 detailed-route violations after the 12-pass limit, at abutted SRAM pins), filled, GDS with the partitions merged, LEF and Liberty at slow and fast; whole signoff run (see the list above) | `runs/top_route5.rst` (run F), flow f40c6ed |
 | top setup at sign-off | 0 | -32.2 ps func at SS (52 endpoints, stream inputs to their first stage), TNS -669.4 ps; flat timing -31.4 ps | same |
 | top hold at sign-off | 0 | func passes at SS and TT, -24.3 ps at FF (13 endpoints, first to second stream stage); scan -8.9 ps at SS (1), -39.7 ps at TT (1), -58.6 ps at FF (95, scan and stream inputs' first flops); flat timing -45.0 ps | same |
@@ -73,8 +74,8 @@ parasitics or interim partition views.
 | top clock slew at TT | 60 ps | 126.5 ps on 133 of 6,018 clock pins (216 ps on 236 on run E), the scan hops' lockup latches worst | same |
 | partition outline | square, 58% | 164.16 um square; 66.4% of the core routed (signoff placement) | `runs/port_signoff.rst` |
 | top outline | about 2:1, channels at most 12 um, die area at most 270,000 um2 | main's flow: 731.92 x 365.76 um (2.00:1, 267,707 um2), `make rcu_top-check` 0 failures on run I's global-route database, not yet routed; routed top (run F): 731.92 x 294.48 um (2.49:1); partition channels 9.6 um, SRAM channels 12 and 10 um | `runs/top_floorplan2.rst` (run I), `runs/top_route5.rst` (run F) |
-| top core_clk insertion, gate window | 590 ps, 40 ps | 172.1 to 898.7 ps at SS, 95.7 to 567.8 ps at FF (routed, own clock report); set gates 0.0 ps apart; trunk latency per branch in `doc/integration.rst` (run E) | `runs/top_route5.rst` (run F) |
-| static drop per rail | 1.5% per level | 0.224% (rcu_port routed, signoff ir); rcu_top routed: VSS 1.642%, fails (run F); with the channel straps of main's flow the flow's own estimate at the tree stage reads 1.13 mV worst on the top's cells (4.10 mV on run F), signoff ir not yet run | `runs/port_signoff.rst`, `runs/top_route5.rst` (run F), `runs/top_floorplan2.rst` (run I, estimate) |
+| core_clk insertion, skew and gate window, flat | 590 ps, 100 ps, 40 ps | routed top of run F with the partition of 1f6d765 (own flat check): 592.9 to 898.7 ps at SS (skew 305.8), 365.5 to 567.8 ps at FF, six regional gates 100.3 ps apart at SS; partition p3nf alone: 332.5 to 428.2 ps from its pin at SS, engine gate at 16.5 ps; top trees at the tree stage on its views 524 to 670 ps (estimate) | `runs/flat_clocks.rst`, `runs/port_tree_route.rst`, `runs/top_set_trees.rst` (t17) |
+| static drop per rail | 1.5% per level | 0.459% (rcu_port p3nf, signoff ir; 0.224% on the 5.4 um grid); rcu_top routed: VSS 1.642%, fails (run F); with the channel straps of main's flow the flow's own estimate at the tree stage reads 1.13 mV worst on the top's cells (4.10 mV on run F), signoff ir not yet run | `runs/port_signoff.rst`, `runs/top_route5.rst` (run F), `runs/top_floorplan2.rst` (run I, estimate) |
 | SLVT share | at most 25% | 10.02% (rcu_port routed), 16.20% (rcu_top routed, its own cells) | `runs/own_checks.rst`, `runs/top_route5.rst` (run F) |
 | idle standard-cell power | at most 18% of full load | 32.8% (four routed partitions), 34.7% (routed top with them) | `runs/own_checks.rst`, `runs/top_route5.rst` (run F) |
 | scan shift, every chain | flush through | pass, 8 chains of 2,363 flops at most (routed partition); 8 chains of up to 10,181 flops through the routed top and its four partitions | `runs/own_checks.rst`, `runs/top_route5.rst` (run F) |
@@ -112,39 +113,34 @@ Closed:
 
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
-- Coverage and mutants pass on both levels (signoff runs `fn_top3` and
-  `fn_port3`): 99.78% of lines and 99.65% of branches at the top, mutants
-  26 of 30 and 15 of 20 at the top and 29 of 30 and 18 of 20 at the
-  partition. Nine survivors at the top and three at the partition have no
-  test yet (`runs/bench_closure.rst`).
+- Coverage and mutants pass on both levels: 99.78% of lines and 99.65% of
+  branches at the top, mutants 29 of 30 and 16 of 20 at the top and 30 of
+  30 and 18 of 20 at the partition. Five survivors of the earlier draw now
+  have tests; seven are taken as equivalent in operation, with the reasons
+  in `runs/bench_closure.rst`.
 - The routed top is at 2.49:1; main's flow builds the 2:1 outline (run I),
   which has not been routed yet.
 - YCbCr sources (`convert_rgb` = 0) are refused, not coded.
-- Clock trees over their insertion and skew limits at both levels. The
-  partition's new tree puts its registers at 310 to 378 ps at SS at the
-  tree stage on placement parasitics with the pin driven as in the top
-  (about 52 ps later behind the constraints' BUFx2), against 551 to 624 ps
-  for the tree
-  builder's own on the same estimate (routed: 485 ps mean, 103 ps skew);
-  routed it is projected at about 257 to 314 ps, not yet measured. On
-  interim views of it the top's set trees arrive at 495 to 913 ps against a
-  595 ps target and need a distribution to every slice gate
-  (`runs/port_clock_tree.rst`).
+- Clock trees over their insertion and skew limits. The new flat check
+  (`make check-flat_clocks`, `runs/flat_clocks.rst`) reads 592.9 to 898.7
+  ps at SS on run F with the old partition. The partition routed with its
+  tree by script reads 332.5 to 428.2 ps from its pin at SS (skew 95.7 ps)
+  against its share of 320 and 80 ps; the latest registers are the link
+  crossing's, on the free registers' tree. The top's set and stream
+  distributions put its sinks at 524 to 670 ps at the tree stage on that
+  partition's views (t17), against a target of 606 ps that the
+  partition's latency sets. The top has not been routed on them.
 - Idle power at about 33% of full load on the routed levels; the clock of
   the always-running passthrough path is 12.4 of the partitions' 19.9 mW at
   idle, and no single candidate brings the ratio under 18%
   (`runs/power_breakdown.rst`).
-- The partition (`runs/port_signoff.rst`, `runs/port_eco.rst`): two
-  detailed-route violations under the M5 stripes and 46 pins over the slew
-  limit, all loads of one 116-load select net whose slew is the wire's.
-  Both need new wires. The fan-out limit now gives the select net a
-  buffer tree at placement. The routed ECO (`flow/common/eco.tcl`) now
-  routes only the nets it changed: extraction had been stripping the
-  router's patches from every wire, which the router then found as
-  violations on untouched nets. On run F's top a small change left 52,148 of
-  52,165 nets unchanged; its first passes still walk the whole die, so it
-  needs about the memory of a full route (17 GB at the top; stopped at 21 GB
-  on the partition, `runs/eco_incremental.rst`).
+- The partition (`runs/port_tree_route.rst`): hold -8.2 ps at FF. The
+  routed ECO (`flow/common/eco.tcl`) routes only the nets it changed, but on
+  the partition its detailed route met pins without access points beside
+  the new cells three times and was stopped; the ECO's own session read the
+  failing path 18 ps more optimistic than signoff. The routing violations
+  and the slew misses of the earlier build are gone (grid on the routing
+  tracks, fan-out limit).
 - The top (`runs/top_route5.rst`, whole signoff run on run F): setup -32.2
   ps on 52 stream inputs, whose scan-mode hold buffers from the tree stage
   take the time: the chain serves both the stage's main register and its
@@ -189,7 +185,10 @@ views (GDS, LEF, Liberty, netlists, SPEF and the hub SDC of
 `constraints/hub/`) into `build/handoff` with a manifest; with
 `HANDOFF_ABSTRACTS=` it takes the views already built instead of running
 the abstract targets again. The views built so far come from the last
-routed builds (partition flow 1f6d765, top run F), not from the 2:1 flow.
+routed builds (partition build p3nf of flow 04d2719, top run F), not from
+the 2:1 flow. The partition's last build ran with `NUM_CORES=12`; the
+Makefile's default of 4 gives the same flow, with a detailed route of
+several hours.
 
 Tools needed: `signoff` (the project's sign-off), OpenROAD-flow-scripts with
 the asap7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
