@@ -100,15 +100,14 @@ made yet.
      - medium
      - Partition pins 250 to 270 ps, partition insertion 240 to 320 ps, every
        sink 490 to 590 ps.
-     - open: on the routed levels the partition's core_clk arrives at
-       485 ps on average with 103 ps of skew (signoff,
-       ``runs/port_signoff.rst``), and the top's registers and SRAM pins from
-       172.1 to 898.7 ps at SS (own clock report, run F of
-       ``runs/top_route5.rst``), both over their budgets; the partition pins
-       at 248.1 to 265.6 ps and the set gates at 272.3 ps, 0.0 ps apart;
-       the partition's scripted tree puts its registers at 310 to 378 ps at
-       SS at the tree stage on placement parasitics, not yet routed
-       (``runs/port_clock_tree.rst``)
+     - open: the flat clock check (``make check-flat_clocks``,
+       ``runs/flat_clocks.rst``) reads 592.9 to 898.7 ps at SS and a gate
+       window of 100.3 ps on run F with the partition of 1f6d765; the
+       partition routed with its scripted tree reads 332.5 to 428.2 ps from
+       its pin at SS with its engine gate at 16.5 ps
+       (``runs/port_tree_route.rst``); the top's set and stream trees read
+       524 to 670 ps at the tree stage on that partition's views
+       (``runs/top_set_trees.rst``); no top is routed on it yet
    * - R9
      - Top port registers near the root sit 76 ps from the mean arrival,
        against 62.5 ps allowed.

@@ -24,9 +24,11 @@ Clocks
   from the pin to at most 590 ps at every flop and SRAM clock pin, with 100
   ps of skew, and the hub balances its own latency against that cap. The
   block does not meet it yet: on the routed top of ``runs/top_route5.rst``
-  (run F) its registers and SRAM pins see core_clk from 172.1 to 898.7 ps at
-  SS (mean 711.2 ps) and from 95.7 to 567.8 ps at FF, the partitions'
-  registers lie about 490 ps behind their pins, and the port registers'
+  (run F) with the partition of 1f6d765, every core_clk register and SRAM
+  pin of the flat design sees core_clk from 592.9 to 898.7 ps at SS and
+  from 365.5 to 567.8 ps at FF (``runs/flat_clocks.rst``), the partitions'
+  registers lie about 490 ps behind their pins (332.5 to 428.2 ps in the
+  partition since routed with its tree by script), and the port registers'
   mean arrival is what the interface budgets below count from.
 - Each port clock is asynchronous, 100 to 625 MHz, with an insertion of at
   most 350 ps from the partition pin.
