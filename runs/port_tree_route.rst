@@ -190,8 +190,14 @@ the detailed route is clean, and no pin is over the slew limit, since the
 fan-out limit split the 116-load select net at placement. Setup passes
 (+4.4 ps); hold fails at FF in both modes by 8.2 ps on 40 endpoints
 (``rcu_port:slack``). The record check failed only because the figures
-of runs/signoff.csv were those of the last build; a second whole run with
-``--record`` wrote this build's figures there (see runs/runs.rst).
+of runs/signoff.csv were those of the last build. A second whole run
+with ``--record`` (out folder so_p3nf_rec, 10 cores, after the two rows
+were removed) wrote this build's figures there::
+
+  SIGNOFF OPEN rcu_port (not signed off): 26 passed; open: slack
+
+so the partition's only open item is the hold miss under its pending
+row.
 
 Not checked
 -----------

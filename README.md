@@ -23,10 +23,10 @@ levels are routed and streamed to GDS and have had a whole signoff run:
 - The partition (synthesis 6059417, flow of commit 04d2719, build p3nf,
   `runs/port_tree_route.rst`) is routed with its core_clk tree by script
   and a power grid on the routing tracks: the detailed route is clean (8
-  passes, 1 h 54 min), and its whole signoff run passes routing, drc, lvs,
-  ir, clocks, power, electrical, equivalence, crossings, the bench,
-  coverage, mutants and gatesim. Hold misses by 8.2 ps at FF on 40
-  endpoints; the routed ECO that should take it did not complete
+  passes, 1 h 54 min), and its whole signoff run reads SIGNOFF OPEN with
+  26 checks passing (routing, drc, lvs, ir, clocks, power, electrical,
+  equivalence, crossings, the bench, coverage, mutants and gatesim among
+  them) and slack open: hold misses by 8.2 ps at FF on 40 endpoints; the routed ECO that should take it did not complete
   (DRT-1231 on pins beside its new cells). Its core_clk registers arrive
   332.5 to 428.2 ps after its pin at SS (485 ps mean before), over the
   partition's 320 ps and 80 ps of skew.
@@ -59,7 +59,7 @@ parasitics or interim partition views.
 | bench | every run passes | 12 of 12 runs; coverage 99.78% of lines and 99.65% of branches; mutants 29 of 30 and 16 of 20 (top), 30 of 30 and 18 of 20 (partition) | signoff runs `fn_top3`, `so_top2`, `so_port` and the partition's whole run, `runs/bench_closure.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 (synthesis of commit 6059417); 113,420 in the runs of `runs/port_frozen.rst`; 103,013 before the freeze | synthesis |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 48,464 routed, with trees, repair and hold buffers | signoff size and `runs/top_route5.rst` (run F) |
-| partition on synthesis 6059417 | to GDS and sign-off | build p3nf (flow 04d2719): routed clean in 8 passes, filled, GDS, LEF and Liberty at three corners, without the ECO stage; whole signoff run: 24 checks pass, fails slack (hold) and record (figures of the last build, recorded again) | `runs/port_tree_route.rst` |
+| partition on synthesis 6059417 | to GDS and sign-off | build p3nf (flow 04d2719): routed clean in 8 passes, filled, GDS, LEF and Liberty at three corners, without the ECO stage; whole signoff run with `--record`: SIGNOFF OPEN, 26 checks pass, slack (hold) open | `runs/port_tree_route.rst` |
 | partition setup at sign-off | 0 | +4.4 ps | same |
 | partition hold at SS and FF | 0 | -8.2 ps at FF in func and scan (40 endpoints, -128.2 ps in all) | same |
 | partition routing, DRC, LVS | 0 | 0 overflow, 0 detailed-route violations; signoff routing, drc and lvs pass | same |
