@@ -7,11 +7,11 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_PORT ?= $(call results,rcu_port)
 HANDOFF_TOP ?= $(call results,rcu_top)
 
-# The abstract targets run the ECO and the final stage again, since their
-# views depend on the phony rcu_port-final and rcu_top-final. A hand-off
-# from levels that are already routed and abstracted clears
-# HANDOFF_ABSTRACTS and takes the views as they stand. The recipe then
-# refuses a view older than its database.
+# The abstract targets bring each level up to date first. The ECO stage and
+# the views run only when older than what they are built from, so on
+# finished levels they only check. HANDOFF_ABSTRACTS cleared takes the views
+# as they stand, and the recipe then refuses a view older than its
+# database.
 HANDOFF_ABSTRACTS ?= rcu_port-abstract rcu_top-abstract
 
 # view=source

@@ -23,21 +23,29 @@ rcu_port-check:
 
 # ECO
 # Scripted changes on the routed database, ahead of fill and the final
-# report. The script finds what it changes, so it can run again.
+# report. A stamp holds the time of the stage's last run, so it runs again
+# only after a new route or a change of its scripts. The script finds what
+# it changes, so it can also run again on its own output.
+PORT_ECO_STAMP := $(call results,rcu_port)/5_4_eco.done
+$(PORT_ECO_STAMP): $(call results,rcu_port)/5_3_fillcell.odb flow/common/eco.tcl flow/common/vt_twins.tcl
+	$(call orfs,rcu_port) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+	touch $@
 .PHONY: rcu_port-final
 rcu_port-final:
 	$(call orfs,rcu_port) $(call results,rcu_port)/5_route.odb $(call results,rcu_port)/5_route.sdc
-	$(call orfs,rcu_port) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
+	$(MAKE) --no-print-directory $(PORT_ECO_STAMP)
 	$(call orfs,rcu_port) finish
 rcu_port-finish: rcu_port-final
 
 # ABSTRACT
-# LEF once, and a Liberty view for each corner in a session of its own.
+# LEF once, and a Liberty view for each corner in a session of its own,
+# each written again only when older than the final database.
 PORT_VIEWS := $(foreach corner,slow fast typ,$(call results,rcu_port)/rcu_port_$(corner).lib)
 .PHONY: rcu_port-abstract
-rcu_port-abstract: $(PORT_VIEWS)
-$(call results,rcu_port)/rcu_port_%.lib: rcu_port-final
+rcu_port-abstract: rcu_port-final
+	$(MAKE) --no-print-directory $(PORT_VIEWS)
+$(call results,rcu_port)/rcu_port_%.lib: $(call results,rcu_port)/6_final.odb
 	$(call orfs,rcu_port) run RUN_SCRIPT=flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$*
 

@@ -92,23 +92,31 @@ rcu_top-routed-image:
 	  klayout -b -r flow/rcu_top/routed_image.py
 
 # ECO
-# The routed database's last hold and setup misses, repaired on extracted
-# parasitics in both modes, and the nets the repair changed routed again in
-# at most the same 12 passes as the route itself.
+# The routed database's last hold and setup misses, taken by threshold
+# swaps where they suffice and otherwise repaired on extracted parasitics
+# in both modes, with the nets the repair changed routed again in at most
+# the same 12 passes as the route itself. As at the partition, a stamp
+# keeps the stage from running twice on one route.
+TOP_ECO_STAMP := $(call results,rcu_top)/5_4_eco.done
+$(TOP_ECO_STAMP): $(call results,rcu_top)/5_3_fillcell.odb flow/common/eco.tcl flow/common/vt_twins.tcl
+	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12
+	touch $@
 .PHONY: rcu_top-final
 rcu_top-final:
 	$(call orfs,rcu_top) $(call results,rcu_top)/5_route.odb $(call results,rcu_top)/5_route.sdc
-	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12
+	$(MAKE) --no-print-directory $(TOP_ECO_STAMP)
 	$(call orfs,rcu_top) finish
 rcu_top-finish: rcu_top-final
 
 # ABSTRACT
 # The block's LEF and a Liberty view for each corner, each in a session of
-# its own, for the hub top.
+# its own, for the hub top, and written again only when older than the
+# final database.
 TOP_VIEWS := $(foreach corner,slow fast,$(call results,rcu_top)/rcu_top_$(corner).lib)
 .PHONY: rcu_top-abstract
-rcu_top-abstract: $(TOP_VIEWS)
-$(call results,rcu_top)/rcu_top_%.lib: rcu_top-finish
+rcu_top-abstract: rcu_top-finish
+	$(MAKE) --no-print-directory $(TOP_VIEWS)
+$(call results,rcu_top)/rcu_top_%.lib: $(call results,rcu_top)/6_final.odb
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$*
