@@ -101,8 +101,37 @@ violations for each, at 39 GB; it was stopped after 50 minutes to free the
 machine for the top's route. Why those two pins lose their access points
 when the other wires stay in place was not found.
 
+Build p3e, finish and sign-off
+------------------------------
+
+The ECO wrote ``5_route.odb`` in 11 minutes at 4 threads; fill, the final
+report, the GDS and the three timing views followed (about 13 minutes).
+The layout is p3nf's with 183 registers on RVT masters of the same
+footprint. A whole signoff run on it with ``--record`` (out folder
+so_p3e_rec, 6 cores, 35 minutes), after the ``rcu_port:slack`` row was
+removed from ``signoff/pending``::
+
+  PASS  slack        33 of 33 items passed, 636 s
+  PASS  drc          3 of 3 items passed, 2024 s
+  figures: ... power_mw=15.412 period_ns=1.25 setup_slack_ns=0.004407 hold_slack_ns=0.00232 ...
+  SIGNOFF PASS rcu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The project's own checks on p3e (``make check-NAME LEVEL=rcu_port``)::
+
+  CHECK scan_shift PASS chains 8 failing 0 flops 18546 longest 2363 lockups 2 cycles 4750 seed 1
+  CHECK xprop PASS control_outputs 21 unknown 0 cycles 400 compile_s 12 sim_s 12
+  CHECK slvt PASS slvt_pct 10.41 limit 25 slvt 13034 cells 125231
+  CHECK power_ratio FAIL ratio_pct 29.9 limit 18 idle_mw 16.967 full_mw 56.820 estimate registers_annotated
+
+The partition's clock report (own, one corner a session) is p3nf's:
+core_clk 332.5 to 428.2 ps from the pin at SS (skew 95.7 ps), 207.4 to
+279.4 ps at FF, against the partition's share of 320 and 80 ps; port_clk
+69.0 to 73.7 ps.
+
 Not checked
 -----------
 
 - Hold is met by 2.3 ps, inside the ECO's 10 ps target, which no further
   swap could reach.
+- The partition's own figures against its share of the flat clock budget
+  fail as before; they do not enter signoff's partition run.

@@ -7,10 +7,10 @@ rcu_port,core_area_um2,26244
 rcu_port,die_area_um2,26948.5
 rcu_port,excepted_endpoints,108
 rcu_port,exceptions,14
-rcu_port,hold_slack_ns,-0.008193
+rcu_port,hold_slack_ns,0.00232
 rcu_port,max_delays_ns,1.25
 rcu_port,period_ns,1.25
-rcu_port,power_mw,15.4153
+rcu_port,power_mw,15.4118
 rcu_port,setup_slack_ns,0.004407
 rcu_port,synth_cells,116769
 rcu_port,timed_endpoints,94331

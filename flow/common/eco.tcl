@@ -335,6 +335,105 @@ proc eco_check_swaps {setup_margin} {
   return $undone
 }
 
+# SETUP SWAPS
+# A setup miss, or a path inside the setup margin, is taken the other way:
+# a faster twin (RVT to LVT, LVT to SLVT) of a cell on its data path, kept
+# only where the path gains and the hold slack through the cell keeps the
+# hold margin. Cells swapped for hold are not taken.
+set faster [vt_faster_twins]
+set sped [dict create]
+
+# Worst hold slack over a cell's signal pins
+proc eco_cell_hold {inst} {
+  set worst 1e30
+  set iterator [$inst pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value]} {
+      set worst [expr {min($worst, $value)}]
+    }
+  }
+  $iterator finish
+  return $worst
+}
+
+proc eco_setup_swaps {label margin hold_margin} {
+  global faster sped swapped swap_tried
+  set count 0
+  for {set round 0} {$round < 12} {incr round} {
+    set chosen {}
+    set ends [dict create]
+    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                   -slack_max $margin] {
+      if {[$end slack] * 1e12 >= $margin} {
+        continue
+      }
+      set capture [[get_property $end endpoint] instance]
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [sta::is_clock $pin] || [sta::pin_direction $pin] ne "output"} {
+          continue
+        }
+        set inst [$pin instance]
+        if {$inst eq $capture || [dict exists $swap_tried $inst] || [dict exists $swapped $inst]
+            || ![dict exists $faster [eco_master $inst]]} {
+          continue
+        }
+        if {$inst ni $chosen} {
+          lappend chosen $inst
+          dict set ends $inst [get_property $end endpoint]
+        }
+        break
+      }
+    }
+    if {[llength $chosen] == 0} {
+      break
+    }
+    set before [dict create]
+    foreach inst $chosen {
+      set master [eco_master $inst]
+      dict set before $inst [list $master [eco_cell_hold $inst] [get_property [dict get $ends $inst] slack_max]]
+      eco_swap $inst [dict get $faster $master]
+    }
+    set kept 0
+    foreach inst $chosen {
+      lassign [dict get $before $inst] master hold setup
+      if {[eco_cell_hold $inst] < min($hold_margin, $hold)
+          || [get_property [dict get $ends $inst] slack_max] <= $setup} {
+        eco_swap $inst $master
+        dict set swap_tried $inst 1
+        continue
+      }
+      if {![dict exists $sped $inst]} {
+        dict set sped $inst $master
+      }
+      incr kept
+    }
+    incr count $kept
+    utl::info FLW 883 "eco $label setup swap round $round: [llength $chosen] tried, $kept kept, [eco_slack]"
+  }
+  return $count
+}
+
+# Setup swaps of one mode that cost the other mode's hold margin go back.
+proc eco_check_sped {hold_margin} {
+  global sped swap_tried
+  set undone 0
+  dict for {inst master} $sped {
+    if {[eco_cell_hold $inst] < $hold_margin} {
+      eco_swap $inst $master
+      dict unset sped $inst
+      dict set swap_tried $inst 1
+      incr undone
+    }
+  }
+  return $undone
+}
+
 # HOLD CHAIN TRIM
 # Hold buffers on a path that misses setup under the functional
 # constraints come out where the chain holds more hold slack than it
@@ -465,6 +564,17 @@ if {$scan_repair} {
 eco_hold_swaps func $hold_margin $setup_margin 1
 utl::info FLW 878 "eco: [dict size $swapped] cells on a slower threshold"
 
+eco_setup_swaps func $setup_margin $hold_margin
+if {$scan_repair} {
+  eco_read_sdc $::env(RCU_SCAN_SDC)
+  set undone [eco_check_sped $hold_margin]
+  eco_setup_swaps scan $setup_margin $hold_margin
+  eco_read_sdc $::env(RCU_SDC)
+  incr undone [eco_check_sped $hold_margin]
+  utl::info FLW 884 "eco: $undone setup swaps undone for the other mode's hold"
+}
+utl::info FLW 885 "eco: [dict size $sped] cells on a faster threshold"
+
 # A round of new cells and routing follows only on a violation left, a
 # detailed route violation or a scripted change.
 set round_needed [expr {[llength $markers] > 0 || [llength $trim] > 0 || [eco_violated 0] ||
@@ -474,7 +584,7 @@ if {$scan_repair && !$round_needed} {
   set round_needed [eco_violated 1]
 }
 utl::info FLW 879 "eco: round of new cells [expr {$round_needed ? {needed} : {not needed}}]"
-set changed [expr {$renamed > 0 || [dict size $swapped] > 0}]
+set changed [expr {$renamed > 0 || [dict size $swapped] > 0 || [dict size $sped] > 0}]
 
 if {$round_needed} {
   set placed [dict create]

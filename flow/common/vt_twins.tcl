@@ -40,3 +40,13 @@ proc vt_twins {} {
   }
   return $twins
 }
+
+# Returns a dict from each master to its faster twin (RVT to LVT, LVT to
+# SLVT).
+proc vt_faster_twins {} {
+  set faster [dict create]
+  dict for {master twin} [vt_twins] {
+    dict set faster $twin $master
+  }
+  return $faster
+}
