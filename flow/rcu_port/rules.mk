@@ -24,12 +24,13 @@ rcu_port-check:
 # ECO
 # Scripted changes on the routed database, ahead of fill and the final
 # report. A stamp holds the time of the stage's last run, so it runs again
-# only after a new route or a change of its scripts. The script finds what
+# only after a new route (which writes 5_route.sdc, which the stage leaves
+# alone) or a change of its scripts. The script finds what
 # it changes, so it can also run again on its own output. Setup has no
 # margin here: the routed partition meets it (+4.4 ps at sign-off), and a
 # margin would swap cells that sign-off does not ask for.
 PORT_ECO_STAMP := $(call results,rcu_port)/5_4_eco.done
-$(PORT_ECO_STAMP): $(call results,rcu_port)/5_3_fillcell.odb flow/common/eco.tcl flow/common/vt_twins.tcl
+$(PORT_ECO_STAMP): $(call results,rcu_port)/5_route.sdc flow/common/eco.tcl flow/common/vt_twins.tcl
 	$(call orfs,rcu_port) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10
 	touch $@

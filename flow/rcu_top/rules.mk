@@ -98,7 +98,7 @@ rcu_top-routed-image:
 # the same 12 passes as the route itself. As at the partition, a stamp
 # keeps the stage from running twice on one route.
 TOP_ECO_STAMP := $(call results,rcu_top)/5_4_eco.done
-$(TOP_ECO_STAMP): $(call results,rcu_top)/5_3_fillcell.odb flow/common/eco.tcl flow/common/vt_twins.tcl
+$(TOP_ECO_STAMP): $(call results,rcu_top)/5_route.sdc flow/common/eco.tcl flow/common/vt_twins.tcl
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12
 	touch $@
