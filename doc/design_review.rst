@@ -100,24 +100,25 @@ made yet.
      - medium
      - Partition pins 250 to 270 ps, partition insertion 240 to 320 ps, every
        sink 490 to 590 ps.
-     - open: the flat clock check (``make check-flat_clocks``,
-       ``runs/flat_clocks.rst``) reads 592.9 to 898.7 ps at SS and a gate
-       window of 100.3 ps on run F with the partition of 1f6d765; the
-       partition routed with its scripted tree reads 332.5 to 428.2 ps from
-       its pin at SS with its engine gate at 16.5 ps
-       (``runs/port_tree_route.rst``); the top's set and stream trees read
-       524 to 670 ps at the tree stage on that partition's views
-       (``runs/top_set_trees.rst``); no top is routed on it yet
+     - open: the flat clock check (``make check-flat_clocks``) on the
+       routed top of run R2 with the signed-off partition
+       (``runs/top_route6.rst``) reads 488.0 to 793.2 ps at SS (skew
+       305.2 ps) and a gate window of 37.3 ps, which passes; the
+       partition's registers lie 332.5 to 428.2 ps behind its pin
+       (``runs/port_tree_route.rst``), and the latest sinks are the ring
+       bridge's return capture registers (592.9 to 898.7 ps and a window of
+       100.3 ps on run F, ``runs/flat_clocks.rst``)
    * - R9
      - Top port registers near the root sit 76 ps from the mean arrival,
        against 62.5 ps allowed.
      - medium
      - Port registers of each level within 50 ps of the level's mean arrival.
-     - open: signoff timing, clocks check. The routed partition passes
-       (41.8 ps, ``runs/port_signoff.rst``); the routed top fails at
-       87.0 ps at SS, 12 of 572 port registers over, with the stream
-       registers' tap moved 100 ps later (run F of ``runs/top_route5.rst``;
-       107.8 ps with 211 over on run E, 132 ps on the third route)
+     - open: signoff timing, clocks check. The signed-off partition passes
+       (44.8 ps, ``runs/port_eco_swaps.rst``); the routed top of run R2
+       (``runs/top_route6.rst``) fails at 110.4 ps at SS, 16 of 572 port
+       registers over, the earliest on the control-register branch of stream
+       3's distribution at 457.2 ps against a mean of 567.6 ps (87.0 ps on
+       run F, 107.8 ps on run E)
    * - R10
      - With partitions flush to the die edge, the south pins cannot be
        reached through the partition's blockage.
@@ -136,11 +137,11 @@ made yet.
      - No prefetched read word; assembly registers beside the pins in a 12 um
        channel.
      - top placement on a trial outline: slices fill their channels and
-       spill a little into the routing band. Routed top (run F of
-       ``runs/top_route5.rst``): no congestion warning after the repairs at
-       global routing; 13 functional hold misses at FF, the five that the
-       report lists in the stream fan-out (run E had 17 inside one
-       rate-buffer slice of set A, up to -13.6 ps)
+       spill a little into the routing band. Routed top of run R2
+       (``runs/top_route6.rst``, 2:1 outline): no global-route overflow,
+       detailed route clean, and signoff slack passes in both modes at
+       every corner, hold at the macro inputs included (run F had 13
+       functional hold misses at FF)
    * - S1
      - DSC's substream multiplexer needs about 9 kbit of balance storage per
        encoder for grey noise, which the plan did not provide.

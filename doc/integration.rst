@@ -8,8 +8,9 @@ specification.
 Outline and pins
 ----------------
 
-- The block is 731.92 x 294.48 um and routes up to M7. The outline follows
-  the row of four partitions, each 164.16 um square.
+- The block is 731.92 x 365.76 um (2.00:1) and routes up to M7. The width
+  follows the row of four partitions, each 164.16 um square, and the height
+  makes the outline 2:1.
 - Stream pins (``strmN_*``) and ``core_clk`` are on the north edge, each port's
   stream above its own partition, ``core_clk`` at the centre.
 - Link pins (``portN_tx_*``, ``portN_clk``, ``portN_rst_n``) are on the south
@@ -23,12 +24,12 @@ Clocks
 - core_clk runs at 800 MHz. The specification holds its insertion delay
   from the pin to at most 590 ps at every flop and SRAM clock pin, with 100
   ps of skew, and the hub balances its own latency against that cap. The
-  block does not meet it yet: on the routed top of ``runs/top_route5.rst``
-  (run F) with the partition of 1f6d765, every core_clk register and SRAM
-  pin of the flat design sees core_clk from 592.9 to 898.7 ps at SS and
-  from 365.5 to 567.8 ps at FF (``runs/flat_clocks.rst``), the partitions'
-  registers lie about 490 ps behind their pins (332.5 to 428.2 ps in the
-  partition since routed with its tree by script), and the port registers'
+  block does not meet it yet: on the routed top of ``runs/top_route6.rst``
+  (run R2) with the signed-off partition, every core_clk register and SRAM
+  pin of the flat design sees core_clk from 488.0 to 793.2 ps at SS and
+  from 295.2 to 513.9 ps at FF (own flat check). The partitions' registers
+  lie at 541.4 to 662.0 ps, 332.5 to 428.2 ps behind their pins, and the
+  six regional gates are within 37.3 ps of each other. The port registers'
   mean arrival is what the interface budgets below count from.
 - Each port clock is asynchronous, 100 to 625 MHz, with an insertion of at
   most 350 ps from the partition pin.
@@ -43,9 +44,10 @@ the routing band, then west and east on M6 to one branch buffer between
 each pair of partitions, and on to a tap buffer just above each partition's
 ``core_clk`` pin. The set tap at the centre drives both set gates from one
 point, the register tap beside it drives the top's other registers, and the
-stream tap at the root drives the streams' first register stage in the north
-strip. Measured latency from the ``core_clk`` pin on the routed top of run F
-(own clock report on its extracted parasitics, slow and fast corners):
+stream tap at the root drives the streams' distribution to their first
+register stage in the north strip. Measured latency from the ``core_clk``
+pin on the routed top of run R2 (``runs/top_route6.rst``; own clock report
+on its extracted parasitics, one corner a session):
 
 .. list-table::
    :header-rows: 1
@@ -55,41 +57,46 @@ strip. Measured latency from the ``core_clk`` pin on the routed top of run F
      - FF (ps)
      - plan at SS (ps)
    * - ``clock_trunk_root`` output
-     - 71.3
-     - 36.8
+     - 69.8
+     - 35.9
      - \-
    * - ``clock_trunk_centre`` output
-     - 110.2
-     - 62.6
+     - 111.3
+     - 65.3
      - \-
    * - ``clock_trunk_west`` / ``clock_trunk_east`` outputs
-     - 218.1 / 193.8
-     - 134.9 / 121.3
+     - 211.2 / 185.0
+     - 131.9 / 114.9
      - \-
    * - ``u_port0/core_clk``, ``u_port1/core_clk``
-     - 265.6, 265.2
-     - 168.0, 167.6
+     - 253.0, 256.3
+     - 161.9, 164.8
      - 250 to 270
    * - ``u_port2/core_clk``, ``u_port3/core_clk``
-     - 249.5, 248.1
-     - 161.2, 160.0
+     - 233.7, 234.7
+     - 150.4, 151.3
      - 250 to 270
    * - set gates (``u_pool.u_set_a``, ``u_pool.u_set_b``), after four pad
        buffers
-     - 272.3, 272.3
-     - 158.6, 158.7
+     - 271.2, 271.1
+     - 160.8, 160.7
      - 265 to 295, within 40 of each other
-   * - register tap, after five pad buffers
-     - 314.1
+   * - register tap, after two pad buffers
+     - 240.1
+     - 132.1
+     - \-
+   * - stream tap, after seven pad buffers
+     - 302.9
      - 174.3
      - \-
-   * - stream tap, after fifteen pad buffers
-     - 494.1
-     - 278.0
-     - \-
+   * - the top's own core_clk registers and SRAM clock pins (5,894)
+     - 488.0 to 793.2
+     - 295.2 to 513.9
+     - 490 to 590
 
-The east branch arrives 24 ps before the west one at SS, so the two eastern
-partition pins sit 0.5 to 2 ps under the planned window.
+The east branch arrives 26 ps before the west one at SS, so the two eastern
+partition pins sit about 16 ps under the planned window. The flat figures,
+partitions' registers included, are in the clock section above.
 
 Interface timing
 ----------------
@@ -146,7 +153,7 @@ Scan
 - Each external chain passes the top's chain, a lockup latch into each
   partition and the partition's chain, and ends in the flop ``scan_end_i``,
   which drives ``scan_out[i]`` through one buffer. Chains are at most 10,181
-  flops long on the routed top of run F.
+  flops long on the routed top of run R2, with 34 lockup latches.
 - The scan budgets are 5 ns in and out against scan_clk's 10 ns period.
 
 Supply and static drop
@@ -160,10 +167,9 @@ Supply and static drop
   the top, so the block takes 3% of VDD per rail from the hub's budget,
   measured from the M7 pins, with 3 mW per fakeram7_256x256 and 1.5 mW per
   fakeram_256x64.
-- Measured: 0.224% on VSS in the partition routed on the flow of commit
-  1f6d765 (signoff ir), and 1.642% on VSS at the top of run F, which fails
-  its share. The top's flow now straps the SRAM channels, where that drop
-  was; signoff ir has not been run on it.
+- Measured by signoff's ir: 0.46% on VDD and 0.42% on VSS in the
+  partition (build p3e), and 0.40% on each rail at the top of run R2, with the
+  SRAM channels strapped in M5 and M7.
 
 Keep-outs
 ---------
@@ -189,17 +195,18 @@ from the bench's idle and workload runs annotated on the routed netlists
      - idle (mW)
      - full load (mW)
      - ratio
-   * - four partitions (flow of commit 1f6d765)
-     - 19.9
-     - 60.7
-     - 32.8%
-   * - top of run F with its four partitions
-     - 25.5
-     - 73.6
-     - 34.7%
+   * - four partitions (build p3e)
+     - 16.97
+     - 56.82
+     - 29.9%
+   * - top of run R2 with its four partitions
+     - 21.84
+     - 68.93
+     - 31.7%
 
-The specification asks for at most 18%. The clock of the path that runs in
-passthrough is 12.4 of the partitions' 19.9 mW at idle.
+The specification asks for at most 18%. On the partitions of the flow of
+commit 1f6d765 (32.8%), the clock of the path that runs in passthrough was
+12.4 of their 19.9 mW at idle; the breakdown has not been repeated on p3e.
 
 What the hub must keep
 ----------------------
@@ -266,16 +273,15 @@ The target stops, and leaves no partial hand-off, when a source is missing,
 when a LEF or Liberty view is older than its database, when the top's
 database is older than the partition's LEF or the top's GDS older than the
 partition's, or when the top's netlist does not hold the four partitions.
-The abstract targets run their level's routed ECO and final stage again, so
-a hand-off from levels that are already built is made with
-``make handoff HANDOFF_ABSTRACTS=``. Within ``make signoff`` they run once,
-with the levels.
+The abstract targets bring their level up to date first; the ECO stage and
+the views run again only when older than their inputs, so on finished
+levels they only check.
 
-The views in ``build/handoff`` now come from the routed partition of
-``runs/port_signoff.rst`` (flow of commit 1f6d765) and from run F of the top
-in ``runs/top_route5.rst`` (flow of commit f40c6ed, 731.92 x 294.48 um).
-The 2:1 outline of the current top flow has not been routed, so it has no
-views yet.
+The views in ``build/handoff`` now come from the signed-off partition of
+build p3e (``runs/port_eco_swaps.rst``) and from run R2 of the top
+(``runs/top_route6.rst``, 731.92 x 365.76 um), written with
+``make handoff HANDOFF_ABSTRACTS=`` at commit cd5a0ee; the top is not
+signed off (clocks open).
 
 Hub constraints
 ~~~~~~~~~~~~~~~

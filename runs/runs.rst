@@ -343,6 +343,24 @@ estimates.
      - 0
      - 0
      - 239,419 instances with fill, core_clk 332.5 to 428.2 ps at SS from the pin
+   * - `port_eco_swaps`_
+     - rcu_port
+     - ECO on p3nf's route (build p3e), finish, GDS, views, whole signoff run
+     - +4.4 (signoff)
+     - 0
+     - +2.3 at FF (signoff)
+     - 0
+     - 0
+     - 183 registers on RVT twins, no new cell; SIGNOFF PASS (27 checks)
+   * - `top_route6`_
+     - rcu_top
+     - synthesis to GDS on the 2:1 outline and the routed partition, ECO (runs R1, R2), whole signoff run
+     - passes (signoff, both modes); +5.3 func, +5.1 scan (ECO reading)
+     - 0
+     - passes (signoff, SS and FF, both modes); +10.4 (ECO reading)
+     - 0
+     - 0 (detailed route and ECO)
+     - 731.92 x 365.76 um (2.00:1)
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -377,3 +395,5 @@ estimates.
 .. _flat_clocks: flat_clocks.rst
 .. _top_set_trees: top_set_trees.rst
 .. _port_tree_route: port_tree_route.rst
+.. _port_eco_swaps: port_eco_swaps.rst
+.. _top_route6: top_route6.rst

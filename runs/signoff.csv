@@ -18,16 +18,16 @@ rcu_port,wire_length_um,650867
 rcu_top,bench_port_reencode_mpixel_s,800
 rcu_top,bench_steady_from_ns,2750
 rcu_top,bench_steady_to_ns,26320
-rcu_top,cell_area_um2,6495.48
-rcu_top,core_area_um2,213191
-rcu_top,die_area_um2,215536
+rcu_top,cell_area_um2,5836.33
+rcu_top,core_area_um2,265208
+rcu_top,die_area_um2,267707
 rcu_top,excepted_endpoints,188
 rcu_top,exceptions,13
-rcu_top,hold_slack_ns,-0.058601
+rcu_top,hold_slack_ns,0.010442
 rcu_top,max_delays_ns,1.25
 rcu_top,period_ns,1.25
-rcu_top,power_mw,149.003
-rcu_top,setup_slack_ns,-0.032156
+rcu_top,power_mw,143.924
+rcu_top,setup_slack_ns,0.003742
 rcu_top,synth_cells,23331
-rcu_top,timed_endpoints,37777
-rcu_top,wire_length_um,721123
+rcu_top,timed_endpoints,37768
+rcu_top,wire_length_um,701840

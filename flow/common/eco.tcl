@@ -312,6 +312,7 @@ proc eco_hold_swaps {label margin setup_margin check_setup} {
       if {![dict exists $swapped $inst]} {
         dict set swapped $inst $master
       }
+      utl::info FLW 886 "eco: [sta::get_full_name $inst] $master to [eco_master $inst]"
       incr kept
     }
     incr count $kept
@@ -411,6 +412,7 @@ proc eco_setup_swaps {label margin hold_margin} {
       if {![dict exists $sped $inst]} {
         dict set sped $inst $master
       }
+      utl::info FLW 887 "eco: [sta::get_full_name $inst] $master to [eco_master $inst]"
       incr kept
     }
     incr count $kept
