@@ -1115,11 +1115,45 @@ repeaters each, so that in shift their trees follow the trunk at every corner; t
 port branches are then padded to the offset above, and the ring branch
 until the bridge's ring-side registers arrive with the top's core_clk
 registers. The bridge's crossings are same-clock paths in shift.
-At the tree stage on the partition's interim views the set trees reach
-their sinks at 524 to 669 ps, the streams' registers at 550 to 656 ps and
-the register tree at 435 to 670 ps at SS on placement parasitics
-(``runs/top_set_trees.rst``), against the plan's 490 to 590 ps; the flat
-figures wait for a routed top on the routed partition's views.
+The routed top of run R2 on the signed-off partition
+(``runs/top_route6.rst``) measures each segment of the budget at SS as
+follows (own clock reports and flat check, extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, SS
+     - budget (ps)
+     - measured (ps)
+   * - core_clk pin to each partition pin
+     - 250 to 270
+     - 233.7 to 256.3
+   * - core_clk pin to each set gate clock pin
+     - 265 to 295
+     - 271.1, 271.2
+   * - regional gate clock pins, flat
+     - within 40
+     - 233.9 to 271.2 (37.3)
+   * - partition pin to any flop
+     - 240 to 320
+     - 332.5 to 428.2
+   * - core_clk pin to any top flop or SRAM clock pin
+     - 490 to 590
+     - 488.0 to 793.2
+   * - every core_clk flop and SRAM pin, flat
+     - 490 to 590, skew 100
+     - 488.0 to 793.2, skew 305.2
+
+The pins and gates meet their rows. With the pins at 234 to 256 ps, the
+flat cap leaves the partition at most 334 ps from its pin, and the 100 ps
+of flat skew at most 78 ps of its own spread, so the partition's row stays
+as planned and its tree, at 332.5 to 428.2 ps, is what misses it. The
+top's own rows are set by the partition: its registers must sit within the
+partitions' window, so the set and stream trees' target moves with the
+partition's insertion. The latest top registers are the ring bridge's
+return capture registers (793.2 ps), padded past the set trees by the
+flow, and the earliest the control registers of stream 3's distribution
+(488.0 ps).
 
 With the synthesis of commit 6059417 (every RTL register kept), the
 partition's cells take about 15,500 um2 after the scan swap, 59% of the same
