@@ -1145,8 +1145,8 @@ follows (own clock reports and flat check, extracted parasitics).
      - 488.0 to 793.2, skew 305.2
 
 The pins and gates meet their rows. With the pins at 234 to 256 ps, the
-flat cap leaves the partition at most 334 ps from its pin, and the 100 ps
-of flat skew at most 78 ps of its own spread, so the partition's row stays
+flat cap leaves the partition at most 333 ps from its pin, and the 100 ps
+of flat skew at most 77 ps of its own spread, so the partition's row stays
 as planned and its tree, at 332.5 to 428.2 ps, is what misses it. The
 top's own rows are set by the partition: its registers must sit within the
 partitions' window, so the set and stream trees' target moves with the
