@@ -41,7 +41,7 @@ Flow, 8 threads (detailed route 12)
      - 12,784 violations after the first pass, 0 after the eighth
    * - ECO, run R1
      - 32 min
-     - 149 hold buffers out of 67 chains, 188 registers on slower twins,
+     - 149 hold buffers out of 67 chains, 188 cells on slower twins,
        179 scan hold buffers in, 425 nets routed again in 25 min (43,197
        other routed nets compared, 19 changed by the router), 0
        violations; func setup +0.2 ps, hold +10.4 ps; scan setup -1.3 ps,
@@ -57,8 +57,12 @@ parasitics. At global route the first stage of stream 2 read +106.0 ps of
 scan hold slack on its main register and +79.3 ps on its skid register
 (``strm2_data[36]``), with the two registers' clocks 3.8 ps apart at FF:
 the skid branch is balanced by the stream distribution, and the surplus is
-the repair's. The ECO took it back on the routed parasitics, one buffer
-for every 20 ps of hold slack above the 10 ps margin.
+the repair's. A fresh reading on the tree stage's own database (placement
+parasitics) gives +87.2 and +49.6 ps on the same registers, against the
+repair's final worst of +13.8 ps, so the surplus is there before routing;
+why the repair leaves it was not traced. The ECO took it back on the
+routed parasitics, one buffer for every 20 ps of hold slack above the
+10 ps margin.
 
 Sign-off
 --------
@@ -72,11 +76,12 @@ read, against the pending rows of run F::
                      fail setup/scan/SS: -0.002373 ns, scan_en to u_port3/scan_en; 1 of 21768 endpoints
   FAIL  ir           fail pending/*: nothing fails under the pending row rcu_top:ir: remove the row
 
-The ECO had read those two paths at +0.2 ps and +5.1 ps of its margin's
-side; run R2 is the ECO stage again with the setup swaps, which took both
-with six faster twins on cells of paths inside the 5 ps margin (five
-under the functional constraints, one under the scan constraints); which
-cells they were is not in the stage's log. The rows for electrical, ir, routing, slack, levels and the
+R1's ECO had read func setup +0.2 ps and scan setup -1.3 ps after its
+round; the round repairs setup only on a functional miss, and scan setup
+not at all. Run R2 is the ECO stage again with the setup swaps, which took
+both with six faster twins on cells of paths inside the 5 ps margin (five
+under the functional constraints, one under the scan constraints); the
+stage did not yet log which cells they were. The rows for electrical, ir, routing, slack, levels and the
 outline were then removed from ``signoff/pending`` and the clocks row
 written for this run.
 
