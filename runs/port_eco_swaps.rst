@@ -116,6 +116,13 @@ removed from ``signoff/pending``::
   figures: ... power_mw=15.412 period_ns=1.25 setup_slack_ns=0.004407 hold_slack_ns=0.00232 ...
   SIGNOFF PASS rcu_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
+The same build under the release bars (``signoff run --release``, out
+folder so_rel_port, 4 cores, 50 minutes), where an open item fails and the
+recorded figures are compared with ``runs/signoff.csv``::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rcu_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 The project's own checks on p3e (``make check-NAME LEVEL=rcu_port``)::
 
   CHECK scan_shift PASS chains 8 failing 0 flops 18546 longest 2363 lockups 2 cycles 4750 seed 1

@@ -119,7 +119,10 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   every gated register untimed; scan-mode figures in records before
   `runs/port_rebuild.rst` cover only ungated registers.
 - No release has been made: `make signoff` and `make handoff` have not run
-  from a clean clone, and no `[[rebuilt]]` entry compares committed views.
+  from a clean clone. No view is committed, so no `[[rebuilt]]` entry is
+  listed. Under the release bars (`signoff run --release` on the builds
+  above) the partition gives SIGNOFF PASS with 28 checks, its recorded
+  figures included, and the top fails on its open clocks item.
 
 ## Use
 
