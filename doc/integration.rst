@@ -47,7 +47,7 @@ point, the register tap beside it drives the top's other registers, and the
 stream tap at the root drives the streams' distribution to their first
 register stage in the north strip. Measured latency from the ``core_clk``
 pin on the routed top of run R2 (``runs/top_route6.rst``; own clock report
-on its extracted parasitics, one corner a session):
+on its extracted parasitics, one corner a run):
 
 .. list-table::
    :header-rows: 1

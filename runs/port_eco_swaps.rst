@@ -13,14 +13,14 @@ Why the ECO read hold 31 ps better than signoff
 -----------------------------------------------
 
 The ECO loads both corners (``CORNERS = slow fast``) and read its SPEF once
-without a corner. Four sessions on p3nf's final database and SPEF, the
+without a corner. Four timer runs on p3nf's final database and SPEF, the
 same constraints, the same path (``rb_dec_rdata_q[27]`` to
 ``slot[42][11]``, hold at FF):
 
 .. list-table::
    :header-rows: 1
 
-   * - session
+   * - timer run
      - capture clock at FF (ps)
      - slack (ps)
    * - fast corner alone
@@ -39,7 +39,7 @@ same constraints, the same path (``rb_dec_rdata_q[27]`` to
      - 261.3
      - -8.19
 
-In the second session the fast corner's clock nets carry no wire delay:
+In the second run the fast corner's clock nets carry no wire delay:
 the 64-load net of ``clock_engine_q1_1_r2_3`` shows 0.0 ps to the
 fine-grained gate's clock pin and the driver's slew at the pin (63.7 ps)
 instead of 46.5 ps and 148.3 ps. The placement and global-route estimates
@@ -75,7 +75,7 @@ rounds gives +1,267.5 ps, and no decision uses the mid-round figure.
 .. list-table::
    :header-rows: 1
 
-   * - ECO session reading
+   * - ECO stage's reading
      - before
      - after
    * - func setup at SS (ps)
@@ -130,7 +130,7 @@ The project's own checks on p3e (``make check-NAME LEVEL=rcu_port``)::
   CHECK slvt PASS slvt_pct 10.41 limit 25 slvt 13034 cells 125231
   CHECK power_ratio FAIL ratio_pct 29.9 limit 18 idle_mw 16.967 full_mw 56.820 estimate registers_annotated
 
-The partition's clock report (own, one corner a session) is p3nf's:
+The partition's clock report (own, one corner a run) is p3nf's:
 core_clk 332.5 to 428.2 ps from the pin at SS (skew 95.7 ps), 207.4 to
 279.4 ps at FF, against the partition's share of 320 and 80 ps; port_clk
 69.0 to 73.7 ps.

@@ -146,7 +146,7 @@ Own checks on R2 and p3e::
   CHECK flat_clocks FAIL corner fast insertion_max_ps 513.9 insertion_min_ps 295.2 skew_ps 218.7 gate_window_ps 14.4 port_insertion_max_ps 52.8 port_skew_ps 4.8
   make rcu_top-check (R1's final database): check_floorplan: 0 failures, outline 731.9 x 365.8 um, 2.00:1
 
-Own clock report (one corner a session, R2 with SPEF): the top's 5,894
+Own clock report (one corner a run, R2 with SPEF): the top's 5,894
 core_clk registers and SRAM clock pins 488.0 to 793.2 ps at SS (mean
 608.7) and 295.2 to 513.9 ps at FF; partition pins 233.7 to 256.3 ps, set
 gates 271.2 and 271.1 ps. The trunk table in the integration notes is from
