@@ -100,6 +100,15 @@ Whole run on R2 with ``--record`` (out folder so_top_r2, 10 cores)::
   figures: ... power_mw=143.92 period_ns=1.25 setup_slack_ns=0.003742 hold_slack_ns=0.010442 timed_endpoints=37768 ...
   SIGNOFF OPEN rcu_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
+Under the release bars (``signoff run --release``, out folder so_rel_top,
+6 cores) the clocks item fails, since an open item fails there::
+
+  FAIL  clocks       8 of 13 items passed, 876 s
+
+The 22 checks read before it and after it passed; lvs, ir, routing, drc,
+mutants, levels and the record comparison were still running when this
+record was written, so that run has no final line.
+
 The drc deck ran on 548 of the die's 2,738 windows (signoff's draw).
 Bench, coverage, mutants, gatesim, equivalence, crossings, lvs and the
 rest pass as before.
