@@ -307,7 +307,7 @@ Port registers
      - ``STATUS``
      - RO
      - 0
-     - [0] ``reencode``, the current frame is re-encoded; [1] ``granted``;
+     - [0] ``reencode``, the last frame started is re-encoded; [1] ``granted``;
        [2] ``pool_wait``, a request finds no free set; [3]
        ``source_refused`` and [4] ``target_refused``, the sets failed their
        checks at the last frame start; [5] ``commit_pending``, committed sets

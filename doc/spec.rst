@@ -99,7 +99,10 @@ Rates
 An engine takes one pixel every two core cycles, a group of three pixels
 every six cycles, with no cycle lost at a line or slice boundary. Two engines
 give 800 Mpixel/s per port. Re-encode accepts at most ``RCU_ENGINES`` slices
-per line. With one slice per line only engine 0 runs, at half rate.
+per line. With one slice per line only engine 0 runs, at half rate. Rates
+count the coded pixels of each line, ``3 * ceil(W / 3)``, padding included.
+The rate holds while the link, always ready at its clock, takes each line's
+target words within the line's period; beyond that the link sets the rate.
 
 The throughput requirement, 800 Mpixel/s for a re-encoding port, is a
 sustained rate. It is met when, in steady state, each of the port's engines
@@ -294,6 +297,8 @@ For group ``g`` starting at ``x0 = 3g`` and pixel ``i`` (0..2) at
 - ``b`` is the line above at ``x``;
 - ``c`` is the line above at ``x - 1``.
 
+For ``x >= W`` the line above reads as its pixel ``W - 1``.
+
 All three pixels of a group use the same ``a``, so the three predictions
 depend only on earlier groups. The MMAP prediction is:
 
@@ -419,7 +424,7 @@ and the ring's access are in the interface document.
      - pixels; ``slice_width`` times the slices per line
    * - ``pic_height``
      - 16
-     - lines; a multiple of ``slice_height``
+     - lines; a multiple of ``slice_height``, at least ``slice_height``
    * - ``bpp16``
      - 10
      - bits per pixel in 1/16
@@ -441,7 +446,8 @@ checks; otherwise it is passed through and the status register says why:
 
 - source: ``pic_width`` is 1 or 2 times ``slice_width`` (at most
   ``RCU_ENGINES``), ``slice_width`` from 3 to 2,304, ``slice_height`` at least
-  1, ``pic_height`` a multiple of ``slice_height``, ``convert_rgb`` = 1,
+  1, ``pic_height`` a multiple of ``slice_height``, at least ``slice_height``,
+  ``convert_rgb`` = 1,
   ``qp_init <= qp_max <= 7``, ``mppf_bits`` from 1 to 7, ``G * F <= 8 * chunk_bytes``,
   and ``slice_width * bpp16 <= 16 * 18,432`` (the chunk limit below);
 - target: the same geometry as the source (all four geometry registers
