@@ -137,7 +137,11 @@ is low.
 After ``core_rst_n`` rises, every ``strmN_ready`` is still low at the first
 three rising edges of ``core_clk``. The release passes two synchronizer
 stages and the fan-out's ready register, so the first word can be taken at
-the fourth edge.
+the fourth edge. A port starts the frame whose first word it took once its
+link crossing is up, about three port_clk and six core_clk cycles after the
+release, and holds the following words meanwhile. While ``portN_rst_n`` is
+low, and until the crossing is up after its release, the port takes no new
+frame, so ``strmN_ready`` falls once the port's input registers are full.
 
 Partition ports
 ---------------
@@ -188,14 +192,22 @@ bits ``[e*w +: w]`` of a port of width ``2w``.
      - 32
      - pushed bits, first bit in bit 31; with a skip, the beats to skip in
        bits 10:0 and zero above
-   * - ``rb_dec_pop``, ``rb_enc_pop``
+   * - ``rb_dec_pop``
      - out
      - 1
      - rate buffer pop of 16 bits
-   * - ``rb_dec_rdata``, ``rb_enc_rdata``
+   * - ``rb_enc_pop``
+     - out
+     - 1
+     - rate buffer pop of 32 bits (one push), at most one a cycle
+   * - ``rb_dec_rdata``
      - in
      - 16
      - popped bits, 4 cycles after the pop, first bit in bit 15
+   * - ``rb_enc_rdata``
+     - in
+     - 32
+     - popped word, 4 cycles after the pop, first bit in bit 31
    * - ``rb_dec_clear``, ``rb_enc_clear``
      - out
      - 1
@@ -210,9 +222,10 @@ bits ``[e*w +: w]`` of a port of width ``2w``.
      - 1
      - a set is granted to the port
 
-Every partition port is registered at the partition's edge. A rate-buffer
-client has 51 signals (push, 32 push data, pop, 16 read data, clear), so an
-engine's two clients use 102, and the skip has no pin of its own.
+Every partition port is registered at the partition's edge. A decoder's
+rate-buffer client has 51 signals (push, 32 push data, pop, 16 read data,
+clear) and an encoder's 67 (32 read data), so an engine's two clients use
+118, and the skip has no pin of its own.
 
 Pool client behaviour
 ---------------------
@@ -226,8 +239,10 @@ The top serves each client from one macro of the set granted to the port.
   ``sol`` restarts it at pixel 0 first. Requests come at most once in two
   consecutive cycles. A pop and a push in one cycle are both served; the pop
   returns the old word's pixel unless the same word was written earlier.
-- Rate buffer: two pushes make a 64-bit word, the first in bits 63:32. Four
-  pops read a word, bits 63:48 first. Push and pop may come in every cycle. A
+- Rate buffer: two pushes make a 64-bit word, the first in bits 63:32. A
+  decoder's client reads a word with four pops, bits 63:48 first, and an
+  encoder's client with two, bits 63:32 first, so each encoder pop returns
+  one push. Push and pop may come in every cycle. A
   client never pops a beat of a word that was not completed by a push at
   least 4 cycles before, and never pushes more than 256 words (512 pushes)
   ahead of its read count. ``clear`` with neither push nor pop empties the
@@ -283,8 +298,19 @@ A node serves a message whose header arrives with ``done`` = 0 and ``hop`` =
 flit with the register's value. It returns the header with ``done`` = 1.
 Messages with ``done`` = 1 pass unchanged. A data flit that follows no header
 (after a reset, for example) is dropped, and a flit with ``first`` = 1 always
-starts a new message. The message returns on ``ring_out_*`` after passing all
-four nodes.
+starts a new message. A header followed by another header returns alone,
+marked done, and writes nothing. The message returns on ``ring_out_*`` after
+passing all four nodes.
+
+The ring does not stop for a reset. A message whose header is sampled at a
+ring_clk edge after both ``ring_rst_n`` and ``core_rst_n`` have risen, with the
+release at least one flop setup time before that edge, is served and
+returned, including at the first edge after either release. A message
+sampled while either reset is low is dropped. A message still in the bridge
+or the nodes when either reset falls may be dropped, served without coming
+back, or come back as its header alone. These are the only messages that do
+not come back whole. The bridge adds two ring_clk register stages on the way
+in.
 
 Port registers
 ~~~~~~~~~~~~~~

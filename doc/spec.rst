@@ -112,13 +112,19 @@ a frame to its last. The frame's set-up before the first group (the decoder
 sizes its chunks and waits for its first chunk) is not part of it.
 
 A rate read at the link over a window has a resolution, and a reading is
-given with it. The output merge starts a line after the last word of the line
-before, so line starts move by up to one core cycle, and each end of the
-window is stamped on the clock that the link is read on. A window is
-therefore read to within one core period plus one period of that clock. A
-reading may fall below 800 Mpixel/s by no more than its resolution. A window
-of two lines read on a 1.9 ns port clock has a resolution of about
-5 Mpixel/s, so it cannot resolve a design at exactly 800 Mpixel/s.
+given with it. The output merge writes one link word a cycle and starts a
+line in the cycle after the last word of the line before. A line start
+therefore follows the end of a chunk, which lies ``4 + p`` core cycles and
+``L - C`` zero words after the engine's last push of that line (``C`` coded
+words of ``L`` link words, ``p`` = 1 for an even ``C``). That push lies a time
+``t`` after the line's last group, 14 to 16 core cycles in every case we ran
+(a measured range, not a derived one). The zero words leave at the link's
+pace when the link is the slower side. Line starts within a frame thus lie in
+a band as wide as the spread of ``t + p`` (at most 3 core cycles), plus the
+spread of ``L - C`` over the chunks that end the window's first and last
+lines in periods of the clock that the link is read on, plus one period of
+that clock. A window is read to within that band, and a reading may fall
+below 800 Mpixel/s by no more than it.
 
 The requirement is tested in three ways:
 
@@ -449,18 +455,50 @@ checks; otherwise it is passed through and the status register says why:
   1, ``pic_height`` a multiple of ``slice_height``, at least ``slice_height``,
   ``convert_rgb`` = 1,
   ``qp_init <= qp_max <= 7``, ``mppf_bits`` from 1 to 7, ``G * F <= 8 * chunk_bytes``,
-  and ``slice_width * bpp16 <= 16 * 18,432`` (the chunk limit below);
+  ``slice_width * bpp16 <= 16 * 18,432``,
+  ``4 * ceil(chunk_bytes / 8) <= 1,086 + floor(G / 8)`` (the chunk limits
+  below) and ``4 * ceil(chunk_bytes / 8) <= 6 * G`` (a line's beats are read
+  at one a cycle within its 6G cycles);
 - target: the same geometry as the source (all four geometry registers
   equal), ``convert_rgb`` = 1, the same ``qp`` and ``F`` rules, and
   ``bpp16`` lower than the source's.
 
-The chunk limit keeps a port at full rate: while one engine's chunk arrives,
-the other engine must live on what its decoder rate buffer holds. With chunks
-arriving at 32 bits a cycle, an engine of ``W``-pixel slices at ``b`` bits per
-pixel needs ``(b / 2) * (2W - W * b / 32)`` bits buffered, which is 16,128 at
-2,304 pixels and 8 bits per pixel against the 16,384 bits of the buffer.
-Chunks of up to 18,432 bits are accepted on that basis (2 x 2,304 pixels at
-8 bits per pixel, 2 x 1,536 at 12, 2 x 960 at 19.2).
+Two chunk limits keep a port at full rate. The stream carries slice 0's
+chunk of a line before slice 1's, and each decoder rate buffer holds 1,024
+beats (16,384 bits).
+
+A line that fills its chunk is read at the pixel rate. With chunks arriving at
+32 bits a cycle, an engine of ``W``-pixel slices at ``b`` bits per pixel needs
+``(b / 2) * (2W - W * b / 32)`` bits buffered while the other engine's chunk
+arrives. That is 16,128 at 2,304 pixels and 8 bits per pixel, so chunks of up
+to 18,432 bits are accepted.
+
+A line coded in few bits is read slowly, and its decoder frees the chunk only
+when it skips the unused end. A chunk of ``C`` beats is therefore pushed whole
+only once its decoder has popped ``C - 1,024`` beats of it, and the other
+engine's chunk waits behind it. The slowest line has groups of 4 bits (MMAP
+with every unit at size 0), one beat every 24 cycles. A decoder pops 63 beats
+at its line start, so its chunk is in ``24 * (C - 1,087)`` cycles after the
+line starts. Engine 1 lags engine 0 by that time, and engine 0's next chunk
+follows engine 1's after the same time again, within engine 0's line period of
+``6G`` cycles. Hence ``C <= 1,087 + G / 8``. We keep one beat in hand for the
+latency of the stream and the pool, so the check takes ``1,086 + floor(G / 8)``
+beats. Above the bound a port would lose about 48 cycles a line for every
+beat. Together the limits accept 2 x 2,304 pixels at 8 bits per pixel,
+2 x 1,536 at 11.9 (``bpp16`` 191) and 2 x 960 at 18.7 (``bpp16`` 299).
+
+The lag that this argument needs is kept by the engines, since a busy first
+line would otherwise set it. When ``C`` exceeds 1,087 beats, engine 1 starts
+the first group of a frame no earlier than ``24 * (C - 1,087) + 40`` core
+cycles after engine 0 starts its own (1,600 cycles at ``C`` = 1,152), and
+never before engine 0. Without the wait engine 1 would start about ``C / 2``
+cycles behind, as soon as its first chunk is in, and a later flat line of
+engine 0 would hold engine 1's chunks in the stream before engine 1's buffer
+had run far enough ahead. The wait is part of the frame's set-up, engine 0
+never waits for engine 1, and each frame's lag is set from its own first
+group. Engine 0's encoder rate buffer then holds at most the coded bits of the
+lag plus one chunk's padding time, which the fallback reserve keeps below 512
+words.
 
 Frames and switching
 --------------------
@@ -528,13 +566,16 @@ Every pop returns its data exactly 4 core cycles later: partition output
 register, top request register, macro read, top read register, partition
 input register. A client issues requests (push, pop or both) at most once in
 any two consecutive cycles for a line buffer, so the pending word write takes
-the cycle between. A rate-buffer client may push and pop in every cycle.
+the cycle between. A rate-buffer client may push and pop in every cycle. A
+decoder's client pops one 16-bit beat and an encoder's client one 32-bit word,
+exactly one of the encoder's pushes, so the output merge can write one link
+word in every cycle.
 
 A coded line often ends well before its chunk does. The decoder's rate-buffer
 client then skips the rest of the chunk with one request, which moves the
 read count at the top to the next chunk's first beat. The skip travels on the
 client's existing pins (clear and pop together, the count on the push data),
-so the client keeps its 51 signals. The encoder's client needs no request of
+so the decoder's client keeps its 51 signals. The encoder's client needs no request of
 its own. The encoder pushes only a line's coded words and the output merge
 makes the padding itself, as given under ``rcu_out_merge`` below.
 
@@ -624,15 +665,23 @@ was high at the unit's output in cycle ``t``.
 
 The decoder takes every line's chunk as ``4 * ceil(chunk_bytes / 8)`` beats and
 discards the bits after the line's last group. It pops up to 63 beats ahead of
-its read position and keeps them, 64 beats in all. Once the read position has
-left a chunk, the beats of that chunk not yet popped are skipped in one
-request. Pixels beyond ``slice_width`` are not output and not pushed.
+its read position and keeps them, 64 beats in all. Pixels beyond
+``slice_width`` are not output and not pushed.
 
-A line starts without a lost cycle when the unused end of the previous chunk,
-counted from the start of its last group, is at most 54 beats, because that
-end and the next chunk's first 9 beats then fit in the 64 beats held. A
-longer unused end costs the skip and the refill, about 17 cycles a line, where
-popping it cost one cycle a beat.
+No group costs more than 129 bits: BP with three units of size 10 at a
+predicted size of 0 costs 3 + 3 + 3 x 41, MMAP at most 124, MPP 80 and MPPF
+67. While ``n`` groups of a line are still to be parsed, the line ends within
+``n * 129`` bits of the read position. Once ``n`` is at most 6 and the popped
+beats reach that bound, the decoder skips the rest of the chunk in one
+request. The next chunk's beats then take the window's places from the bound
+on, which is at most 50 beats ahead, so at least 13 places are free. With the
+window full, the skip goes out 35 cycles before the next line can start, and
+the next chunk's first 9 beats are in the window 19 cycles after it. A line
+therefore starts without a lost cycle wherever the previous line ends in its
+chunk. A line that reaches its chunk's last beat needs no skip. If the beats
+up to the bound have not arrived in time (a source that offers the chunk
+late), the rest is skipped once the read position has left the chunk, and
+the next line waits for the refill.
 
 ``rcu_slice_enc``
 ~~~~~~~~~~~~~~~~~
@@ -690,15 +739,15 @@ The engine holds one decoder, one encoder and the counts of its two rate-buffer
 clients. The decoder rate buffer's push side belongs to ``rcu_strm_in`` and the
 encoder rate buffer's pop side to ``rcu_out_merge``; the engine counts both
 sides, gives ``rb_beats`` and ``rb_space``, and gives ``rcu_out_merge`` the
-encoder's count of poppable beats. A beat counts as written 4 cycles after the
-push that completed its word.
+encoder's count of poppable 32-bit words (``enc_words``). A beat or word
+counts as written 4 cycles after the push that completed its macro word.
 
 The engine also keeps a queue of four chunk lengths. The encoder writes ``C``
 with its ``chunk_done``, and ``rcu_out_merge`` takes the entry when it has
 finished the chunk. ``chunk_room`` is low while the entries, the one being
-written included, are all in use. The merge sees a length 3 cycles before the
-beats of that chunk's last word can be popped, so it never pops into the next
-line's words.
+written included, are all in use. The merge keeps a registered copy of each
+engine's length, which is current 2 cycles before that chunk's last word can
+be popped, so it never pops into the next line's words.
 
 A skip request of the decoder goes to ``rcu_strm_in``, which drives the clear
 and push data of the decoder's client. In the next cycle the client's pins
@@ -711,23 +760,26 @@ and the occupancy.
 ~~~~~~~~~~~~~~~~~
 
 The merge emits a frame's chunks line by line, in slice order, each as
-``L = ceil(target_chunk_bytes / 4)`` link words. It pops the chunk's ``2 * C``
-coded beats from its engine's rate buffer, one a cycle, and writes a link word
-with every second beat. The remaining ``L - C`` words are zero and are made in
-the merge, one a cycle, without a pop. The last of them goes out in the cycle
-of the next chunk's first pop, which writes no link word, so one word of
-padding costs no cycle of its own. The link stream is the same as if every
-chunk had passed through the rate buffer whole.
+``L = ceil(target_chunk_bytes / 4)`` link words. It pops the chunk's ``C``
+coded words from its engine's rate buffer, one a cycle, and writes a link word
+with every pop. The remaining ``L - C`` words are zero and are made in the
+merge, one a cycle, without a pop. A chunk's first word follows the last word
+of the chunk before in the next cycle, so the merge writes one link word in
+every cycle while words are readable and the link crossing has room. The link
+stream is the same as if every chunk had passed through the rate buffer whole.
 
-When ``C`` is odd, the two beats of the encoder's zero word are popped without
-a link word, while the next chunk is popped from the other engine, so both
-encoder rate buffers may be popped in one cycle. A chunk does not start on an
-engine until that engine's zero word has been popped, and the frame ends only
-after the last of them, so every pushed beat has been popped when
-``frame_done`` goes out.
+When ``C`` is odd, the encoder's zero word is popped without a link word while
+the next chunk is popped from the other engine, so both encoder rate buffers
+may be popped in one cycle. A chunk does not start on an engine until that
+engine's zero word has been popped, and the frame ends only after the last of
+them, so every pushed word has been popped when ``frame_done`` goes out. After
+taking a length the merge does not pop that engine in the next cycle, nor
+either engine in a frame's first cycle. With two slices a line this costs no
+cycle. With one slice a line each chunk costs one cycle, within that mode's
+half rate.
 
 Every link word, coded or zero, holds a slot of the link crossing from the
-cycle that issues it, and a first pop that carries a zero word holds two.
+cycle that issues it.
 
 Clocks
 ------
@@ -777,25 +829,47 @@ enable, so gated logic is clocked through reset.
    * - ``core_rst_n``
      - 200 ns
      - clears every core_clk register of the block: inputs, switch, engines,
-       pool, ring nodes. The link crossing's port side is cleared with it
-       and the link output stops at a word boundary. The ring bridge's ring
-       side drops flits in flight. Ring registers return to their reset
-       values.
+       pool, ring nodes. Ring registers return to their reset values. The
+       link crossing's port side is cleared with it. The link loads no word
+       after the fifth port_clk edge after ``core_rst_n`` falls, and a word
+       it offers is held until taken. After the release a port takes its
+       first frame once its link crossing is up again, about three port_clk
+       and six core_clk cycles later, so every frame taken reaches the link.
+       The ring bridge drops every flit sampled while ``core_rst_n`` is low
+       and serves every message whose header is sampled at a later ring_clk
+       edge.
    * - ``portN_rst_n``
      - 200 ns
      - clears port N's link side. The core side of its crossing clears its
-       half and drops words up to the next frame start; the port's mode and
+       half and drops the rest of a frame that the reset cut. The port takes
+       no new frame until its crossing is up again, a few port_clk cycles
+       after the release, so its stream waits meanwhile. The port's mode and
        registers are kept.
    * - ``ring_rst_n``
      - 400 ns
      - clears the ring side of the bridge. The core side drops flits in
-       flight; ring nodes discard flits until the next first flit.
+       flight. A message whose header is sampled at the first ring_clk edge
+       after ``ring_rst_n`` rises, or later, is served. The bridge passes a
+       data flit only after a header that it has passed since the reset, so
+       the nodes never join a stray data flit to a header from before it.
 
-The lengths cover two synchronizer stages and the clear handshake at the
-slowest clock involved (port_clk at 100 MHz, ring_clk at 50 MHz), with margin.
-A crossing is cleared on both sides together: a reset of one side is
-synchronized into the other, which clears its half and holds it clear until
-the reset has ended and been acknowledged. Nothing is replayed or repeated.
+The lengths cover two synchronizer stages and the clear at the slowest clock
+involved (port_clk at 100 MHz, ring_clk at 50 MHz), with margin.
+
+The link crossing is cleared by a handshake. A core reset reaches the port
+side through a synchronizer, the port side stops reading and clears its
+pointer, and only when that acknowledgement is back does the core side clear
+its write pointer, so the link never reads a stale entry. A port reset clears
+the port side at once and the core side holds its half clear until the port
+side is up again. The switch takes no frame while the crossing is down.
+
+The ring bridge has no handshake. A reset clears its own side's halves of both
+FIFOs at once. The other side holds its halves clear while its synchronizer
+shows the reset, and a cleared pointer reaches it one register stage after
+that synchronizer, so it never reads an entry of the old lap. Flits are taken
+from the first ring_clk edge after either release, because the reset's
+minimum length has let the other side clear. Nothing is replayed or
+repeated.
 
 A release passes the two stages of the domain's synchronizer, so at the top
 every ``strmN_ready`` is still low at the first three rising edges of
@@ -900,7 +974,8 @@ cell area against row area, both averaged over each region.
      - 63.6
 
 - The routing band is the only region whose wires crowd. The pool
-  crossbar's 880 signals cross it, and under the rate-buffer columns, where
+  crossbar's signals cross it (880 at the frozen RTL, and 128 more read-data
+  nets from the encoder's 32-bit pops), and under the rate-buffer columns, where
   the set buses meet the client buses, M4 carries 63% of its tracks. The
   global router leaves 74% of M4 to signals once the grid is taken out, so
   that is 85% of the usable tracks. Brought to 60%, the same demand needs
@@ -1169,9 +1244,21 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 8a572b6 (``rtl/`` unchanged since). Both levels
-are built again from it on the outlines above. Once those databases are
-routed, a change to the design is made as an ECO on them, with any RTL change
-as a patch under ``eco/``.
+are built again from it on the outlines above. A change to the design after
+the freeze is a patch under ``eco/`` that make applies to a copy of the
+project in ``build/eco``, from which both levels are laid out again on the
+same outlines and judged by ``signoff/rcu_port_eco.toml`` and
+``signoff/rcu_top_eco.toml``.
+
+The patch ``eco/resets_and_rates.patch`` is the design of record. It keeps
+every frame that a port takes after a reset, serves ring messages from the
+first ring_clk edge after either reset, drops a data flit that follows no
+header after a ring reset, skips a decoder chunk's unused end early, adds
+the source check's second chunk limit, and widens the encoder rate-buffer
+client's pop to 32 bits. An engine's pool clients then use 230 signals and a
+partition's 460 (462 with the set request and grant), against the 220 and
+440 planned. The top's routing band carries 128 more read-data nets, all of
+them to the two rate-buffer columns.
 
 Modes
 -----
