@@ -189,3 +189,137 @@ made yet.
        fixed for both streams in "Stream formats".
      - case ``odd`` (683-pixel slices, chunks that are not whole words):
        pass (signoff runs ``fn_top3`` and ``fn_port3``)
+
+ECO review
+----------
+
+The faults found in the routed design after the RTL freeze, and a second
+reading of the changed specification by a reader who had only the
+requirements, the architecture and the two documents, are below. The fixes
+are in ``eco/resets_and_rates.patch``. "ECO copy" means the bench of
+``signoff/rcu_top_eco.toml`` or the rate testbench, run on the patched copy
+in ``build/eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - One-word frames offered through a 200 ns core reset on 3.33 ns and
+       10 ns port clocks: frames taken from the fourth edge after the release
+       never reach the link, because the crossing stores nothing until it is
+       up again.
+     - high
+     - The switch takes a frame only while the link crossing is up, after
+       either reset.
+     - bench test ``restart`` (in the last bench run): fails on the frozen
+       RTL (58 errors), passes on the ECO copy
+   * - E2
+     - A ring read whose header arrives at ring edges 1 to 6 after a ring
+       reset, or just after a core reset, is never answered: the clear
+       handshake holds the inbound FIFO shut.
+     - high
+     - The bridge has no handshake. Each reset clears its own side, the other
+       side holds its half clear while it sees the reset, and flits pass two
+       input stages, as many as the reset synchronizer.
+     - bench test ``ring_restart``: fails on the frozen RTL (15 reads not
+       answered), passes on the ECO copy
+   * - E3
+     - A write's data flit in the bridge when the ring reset falls: a lone
+       data flit after the reset joins the node's open header and writes
+       port 1's SRC+6.
+     - high
+     - The bridge passes a data flit only after a header it has passed since
+       its clear.
+     - bench test ``ring_stray``: fails on the frozen RTL, passes on the ECO
+       copy
+   * - E4
+     - 2 x 960 at ``bpp16`` 307, flat picture coded in MMAP: chunks larger
+       than the decoder rate buffer run the two engines one after the other,
+       about 490 Mpixel/s.
+     - high
+     - Second chunk limit, ``C <= 1,086 + floor(G / 8)`` beats, refused with
+       a status bit above it.
+     - rate test ``rate_chunk``: case ``bigchunk`` refused with passthrough
+       intact and case ``fullbuffer`` with no lost cycle on the ECO copy
+       (35,241 and 510 lost cycles on the frozen RTL)
+   * - E5
+     - 2 x 300 at ``bpp16`` 200, flat: a coded line that ends more than 54
+       beats before its chunk costs about 17 cycles a line (777 Mpixel/s).
+     - medium
+     - The decoder skips a chunk's unused end once the groups still to come
+       are certain to lie in the beats it holds (at most 6 groups of at most
+       129 bits).
+     - rate test ``rate_tail``: 510 lost cycles on the frozen RTL, none on
+       the ECO copy
+   * - E6
+     - 2 x 600 at target ``bpp16`` 290 on a 625 MHz link: the output merge
+       writes a link word every second cycle, 16 bits a cycle, 706 Mpixel/s.
+     - high
+     - The encoder's rate-buffer client pops 32 bits, one link word a cycle.
+       An engine's pool clients use 230 signals, against 220 planned.
+     - rate test ``rate_dense``: 2,535 lost cycles on the frozen RTL, none
+       on the ECO copy
+   * - E7
+     - The specification bounded line starts at the link to one core cycle;
+       flat and mixed pictures move them by up to 46 cycles.
+     - medium
+     - "Rates" gives the band of line starts, and every link reading prints
+       its resolution from it.
+     - every link reading of the bench and the rate testbench
+   * - E8
+     - 2 x 2,304 at ``bpp16`` 128 (``C`` = 1,152), a busy first line and a
+       flat left half of slice 0 later: engine 1 starts only about 570
+       cycles behind engine 0, and the flat line holds its chunk in the
+       stream, 974 cycles lost.
+     - high
+     - Engine 1 starts a frame's first group at least
+       ``24 * (C - 1,087) + 40`` cycles after engine 0.
+     - throw-away rate runs only (1,016 lost cycles before, none after); no
+       committed case yet
+   * - E9
+     - A link that saw a core reset reads stale entries if the write pointer
+       clears before the port side stops.
+     - high
+     - None needed in the design: the link crossing keeps its handshake on
+       assertion. The specification now describes it and the bridge's
+       argument separately.
+     - bench runs ``reset`` and ``minreset`` and test ``restart``
+   * - E10
+     - Messages cut by a reset, and a release within a flop's setup time of a
+       ring edge, were not excepted in the interface document.
+     - medium
+     - The interface document states both.
+     - document only
+   * - E11
+     - A line of 4-bit groups followed by 150 MMAP groups of 91 to 120 bits
+       (2 x 2,304 at ``bpp16`` 128): the decoder pops 16 bits a cycle, 96 a
+       group, and loses about 43 cycles.
+     - medium
+     - Not fixed: it needs 32-bit decoder pops (16 more signals an engine).
+     - open
+   * - E12
+     - 300-pixel slices at ``bpp16`` 935 pass the chunk limits but cannot be
+       read at one beat a cycle: 464 of 600 cycles lost.
+     - low
+     - The check also asks ``4 * ceil(chunk_bytes / 8) <= 6 * G``.
+     - model self-test on both sides of the rule; no bench case at the
+       edge
+   * - E13
+     - The 128 new read-data nets land on the two rate-buffer columns of the
+       routing band, about 68% of usable M4 there against the 60% the band
+       was sized for.
+     - medium
+     - To be judged at the top's global route of the ECO copy.
+     - open
+   * - E14
+     - One slice a line at 1,536 pixels and ``bpp16`` 192 is refused by the
+       second chunk limit, though one engine alone would run it.
+     - low
+     - Not taken: the limit is the same for one and two slices.
+     - open
