@@ -289,9 +289,16 @@ Hub constraints
 The two files are plain SDC with a few Tcl conditionals. They use no
 procedure and source no other file. The hub sets ``rcu_instance`` to the
 name of its ``rcu_top`` instance before it reads either file. The clocks are
-created at the block's pins under the block's own names, and every budget
-counts from the clock's edge there, because the hub balances its registers'
-insertion against the block's. A hub that carries its own clocks through
+created at the block's pins under the block's own names, and the budgets in
+the two files count from the clock's edge at the pin. The block's own
+core_clk, ring_clk and scan_clk budgets count from the mean arrival at its
+port registers (567.6 ps behind the core_clk pin at SS on run R2 of the
+frozen design), and the hub balances its registers against those. The files
+therefore do not yet hold the block to its own budgets: every stream input
+is asked to arrive before a balanced hub register launches it, and
+``strmN_ready`` is given about 568 ps that it does not have. The port
+registers' arrival at each corner is to be measured on the routed ECO top
+and added to the files as the clocks' source latency. A hub that carries its own clocks through
 these pins defines them instead as generated clocks of its sources
 (``create_generated_clock -divide_by 1``) with the same names, so that the
 budgets and exceptions keep their clocks.

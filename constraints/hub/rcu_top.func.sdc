@@ -12,9 +12,10 @@ if {![info exists rcu_budgets]} {
 }
 
 # CLOCKS
-# Each clock is defined where it enters the block. The budgets below count
-# from its edge there, since the hub balances its own registers' insertion
-# against the block's.
+# Each clock is defined where it enters the block, and the budgets below
+# count from its edge there. The block's own core_clk and ring_clk budgets
+# count from the mean arrival at its port registers, which this file does
+# not add yet, so the stream budgets here are wrong by that arrival.
 create_clock -name core_clk -period 1250 [get_pins $rcu_instance/core_clk]
 set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]

@@ -13,7 +13,9 @@ if {![info exists rcu_budgets]} {
 
 # CLOCKS
 # Every clock root in the block takes scan_clk in scan shift, so the
-# functional clock pins are idle.
+# functional clock pins are idle. The budgets below count from the pin's
+# edge, and the block's own scan budgets from the mean arrival at its port
+# registers, which this file does not add yet.
 create_clock -name scan_clk -period 10000 [get_pins $rcu_instance/scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
