@@ -361,6 +361,17 @@ estimates.
      - 0
      - 0 (detailed route and ECO)
      - 731.92 x 365.76 um (2.00:1)
+   * - `eco_rtl`_
+     - both (ECO copy)
+     - RTL: bench, coverage, mutants, rate testbench; partition through
+       global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 116,643 cells after synthesis (frozen 116,769); 60.7% at global
+       placement
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -397,3 +408,4 @@ estimates.
 .. _port_tree_route: port_tree_route.rst
 .. _port_eco_swaps: port_eco_swaps.rst
 .. _top_route6: top_route6.rst
+.. _eco_rtl: eco_rtl.rst

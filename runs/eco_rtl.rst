@@ -1,0 +1,135 @@
+ECO after the RTL freeze: resets, ring, decoder rate and merge rate
+====================================================================
+
+Seven faults were found in the frozen design after both levels had been
+routed (run R2 and build p3e): frames and ring messages lost after a reset, a
+stray ring data flit after a ring reset, and three rate faults below
+800 Mpixel/s. A second reading of the changed specification found one more
+rate fault (the engines' lag). The fixes are one patch,
+``eco/resets_and_rates.patch``, which make applies to a copy of the project
+in ``build/eco`` (``make eco-src``). This record covers the causes, the
+fixes and the runs on the RTL. Neither level of the copy has been laid out
+to the end yet.
+
+Causes and fixes
+----------------
+
+- Link crossing after a core reset. The crossing stores a word only while
+  its port side is up, which returns about three port_clk and two core_clk
+  cycles after the release, while ``strmN_ready`` rises at the fourth
+  edge. The switch now takes a frame only while the crossing is up
+  (``link_ready``), after a core or a port reset. A port in reset now holds
+  its stream instead of taking and dropping whole frames.
+- Ring bridge after either reset. The clear handshake held the inbound
+  FIFO's write enable low for several ring cycles, and the ring input
+  register was itself reset by the synchronized ring reset. The bridge now
+  has no handshake: each reset clears its own halves of both FIFOs, the
+  other side holds its halves clear while its synchronizer shows the reset
+  (``ring_alive`` into core_clk, and the core reset pin into ring_clk through
+  ``u_core_pin_sync``), and flits pass two input stages without reset, as
+  many as the ring reset synchronizer.
+- Stray data flit. The ring nodes keep an open message across a ring reset.
+  The bridge now passes a data flit only right after a header it has passed
+  since its clear (``message_open``).
+- Chunks larger than the decoder rate buffer. A short coded line frees its
+  chunk only at its skip, so a chunk over 1,087 beats cannot be pushed whole
+  until the decoder reads into it, and the other engine's chunk waits behind
+  it in the stream. The source check now asks
+  ``4 * ceil(chunk_bytes / 8) <= 1,086 + floor(G / 8)``, derived in the
+  specification, and engine 1 starts each frame's first group at least
+  ``24 * (C - 1,087) + 40`` cycles after engine 0, the lag that the
+  derivation assumes (without it a busy first line sets a lag of about
+  ``C / 2`` and a later flat line loses about 1,000 cycles). The check also
+  asks ``4 * ceil(chunk_bytes / 8) <= 6 * G``, since the decoder reads one
+  beat a cycle.
+- Skip cost. The decoder issued the skip of a chunk's unused end only after
+  its read position had left the chunk, about 17 cycles a line. It now skips
+  as soon as the groups still to come are certain to lie in the beats it
+  holds (at most 6 groups of at most 129 bits, a bound at most 50 beats
+  ahead).
+- Merge rate. The output merge popped one 16-bit beat a cycle and wrote a
+  link word every second beat. The encoder's rate-buffer client now pops one
+  32-bit word (one push) a cycle, through a pop-width parameter of the
+  rate-buffer slice, and the merge writes a link word with every pop. An
+  engine's pool clients use 230 signals and a partition's 462 with the set
+  request and grant (430 before).
+
+Runs on the RTL
+---------------
+
+Frozen RTL against the ECO copy, signoff's bench (``signoff run
+signoff/rcu_top_eco.toml --only lock,design,bench,coverage,mutants``, and
+the same for ``rcu_port_eco``) and the rate testbench
+(``tests/unit/run_rate.sh`` in the copy). The frozen figures are from the
+same tests run on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - frozen RTL
+     - ECO copy
+   * - ``restart`` (one-word frames through four 200 ns core resets, port
+       clocks 1.6, 3.33 and 10 ns)
+     - fails, 58 errors (1 frame lost a release on 3.33 ns, 5 on 10 ns)
+     - 24 of 24 frames on every link, in order
+   * - ``ring_restart`` (STATUS read at ring edges 1 to 6 after a ring
+       reset, and at the first edge after a core reset)
+     - fails, 15 reads not answered
+     - every read answered, 160 ns after its header
+   * - ``ring_stray`` (lone data flit after a ring reset cut a write)
+     - fails at all four reset times, SRC+6 reads 0x0abc
+     - passes, SRC+6 reads 0x101
+   * - ``rate_chunk``, case ``bigchunk`` (2 x 960, ``bpp16`` 307, flat)
+     - 495.4 Mpixel/s, 35,241 lost cycles
+     - refused (status 0x0a), three frames passed through intact
+   * - ``rate_chunk``, case ``fullbuffer`` (2 x 960, ``bpp16`` 272, flat)
+     - 792.5 Mpixel/s, 510 lost cycles
+     - no lost cycle, 799.6 at the link (resolution 0.84)
+   * - ``rate_tail``, case ``longtail`` (2 x 300, ``bpp16`` 200 to 100)
+     - 777.2 Mpixel/s, 510 lost cycles
+     - no lost cycle, 799.1 at the link (resolution 1.94)
+   * - ``rate_dense``, case ``dense`` (2 x 600, 300 to 290, noise)
+     - 706.6 Mpixel/s, 2,535 lost cycles
+     - no lost cycle, 800.4 at the link (resolution 0.93)
+   * - engine lag (throw-away cases, 2 x 2,304 at ``bpp16`` 128, busy first
+       line, flat left part of slice 0 later)
+     - 1,016 cycles lost by engine 1 in the first frame, 795.2 Mpixel/s
+     - lag 1,603 cycles, no lost cycle, 800.0
+   * - bench, top (12 runs)
+     - 20 of 21 items (the last run holds the three new tests)
+     - 21 of 21, ``FIGURE port_reencode_mpixel_s`` 800.0
+   * - coverage, top / partition
+     - 99.78% lines, 99.65% branches (earlier record)
+     - 99.79% and 99.55% / 99.76% and 99.49%
+   * - mutants, top / partition
+     - 29 of 30 and 16 of 20 / 30 of 30 and 18 of 20 (earlier record)
+     - 30 of 30 and 16 of 20 / 29 of 30 and 18 of 20
+
+The link readings now give their resolution from the band of line starts in
+the specification's "Rates", with the coded words of each chunk
+(``chunk_words.hex``, written by the model for every case). The workload's
+band is 4.10 ns a window and its resolution 1.14 Mpixel/s.
+
+Not done or not met
+-------------------
+
+- Neither level of the copy is laid out to the end. The partition's flow
+  ran through global placement in CI form (utilization 60.7% of the core at
+  global placement, floorplan check 0 failures, signoff's early run passes);
+  the full run was started and stopped before detailed routing.
+- The hub constraints still count the block's budgets from the pin edge.
+  The port registers' arrival per corner comes from the routed ECO top.
+- The time ``t`` from a line's last group to its last push (14 to 16 core
+  cycles) is measured, not derived, and the band's resolution rests on it.
+- The decoder's 16-bit pops lose cycles on a long run of groups above 96
+  bits (design review E11). The lag case is covered by throw-away runs only
+  unless a committed case is listed in the rate testbench.
+- Surviving mutants on the copy: ``rcu_port_check`` (a bit of the source
+  ``bpp16`` stuck at 0), ``rcu_enc_loop`` and ``rcu_enc_sample`` (stage
+  conditions of the quantizer loop), ``rcu_out_merge`` (the tag reset and
+  the descriptor pop), ``rcu_ring_node`` (``in_valid`` stuck at 1 in the
+  write condition) and ``rcu_slice_dec`` (bit 14 of the line count). They
+  need better tests; none was written yet.
+- Gate-level simulation, equivalence, crossings, timing and everything on a
+  layout have not run on the copy.

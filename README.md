@@ -15,8 +15,22 @@ conformance section).
 
 ![Routed top with the four partitions merged, M2 to M7](runs/rcu_top_routed.png)
 
-The partition is signed off; the block as a whole is **not**. The RTL is
-frozen at commit 8a572b6.
+The design is **not** signed off. The RTL is frozen at commit 8a572b6, and
+the design of record is that RTL with the ECO patch
+`eco/resets_and_rates.patch`, which make applies to a copy of the project in
+`build/eco` (`runs/eco_rtl.rst`). The patch keeps every frame taken after a
+reset, serves ring messages from the first ring edge after a reset, drops a
+stray ring data flit, and brings three rate cases back to 800 Mpixel/s with
+no lost engine cycle (early decoder skip, a second chunk limit with the
+engines' lag, 32-bit encoder rate-buffer pops so that the output merge
+writes a link word every cycle). On the copy the bench passes (21 of 21 at
+the top, 16 of 16 through the partitions), with coverage and mutants, and
+the rate testbench passes. Neither level of the copy is laid out to the end:
+its partition has been placed, and its routed levels, their sign-off runs
+and the hub constraints' port-register arrival are the next work.
+
+The layout figures below are those of the frozen design, whose levels were
+laid out and judged before the ECO:
 
 - The partition `rcu_port` (build p3e, `runs/port_eco_swaps.rst`) gives
   SIGNOFF PASS with 27 checks: synthesis 6059417, the flow of commit
@@ -39,16 +53,18 @@ frozen at commit 8a572b6.
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
-specified uncertainty unless stated. Partition figures come from build p3e
-(`runs/port_eco_swaps.rst`), top figures from run R2 (`runs/top_route6.rst`,
-flows of commits 5bd6e46 to f064f46) with p3e's views and GDS merged.
-Figures that rest on the SRAMs' typical-only views are estimates.
+specified uncertainty unless stated. Layout figures are those of the frozen
+design: partition figures from build p3e (`runs/port_eco_swaps.rst`), top
+figures from run R2 (`runs/top_route6.rst`, flows of commits 5bd6e46 to
+f064f46) with p3e's views and GDS merged. Bench and rate figures are the ECO
+copy's (commit 770e951, `runs/eco_rtl.rst`). Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | rcu_port: SIGNOFF PASS (27 checks); rcu_top: SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
-| re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload); case `hibpp` 795.7 at the link (resolution 5.2), 800.0 at the engines over whole frames, no engine cycle lost | bench and rate testbench, RTL of commit 8a572b6, `runs/bench_closure.rst` |
-| bench | every run passes | 21 of 21 items at the top, 16 of 16 through the partitions; coverage 99.78% of lines and 99.65% of branches; mutants 29 of 30 and 16 of 20 (top), 30 of 30 and 18 of 20 (partition) | signoff bench, coverage and mutants, `runs/bench_closure.rst` |
+| sign-off | SIGNOFF PASS at both levels | ECO copy: not laid out, not judged beyond its RTL checks. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
+| re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 1.14); no lost engine cycle on the workload, cases_a and the three rate cases of the ECO (`fullbuffer`, `longtail`, `dense`); `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link (resolution 7.25), 800.0 at the engines | bench and rate testbench on the ECO copy, `runs/eco_rtl.rst` |
+| bench | every run passes | ECO copy: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 99.79% of lines and 99.55% of branches (top), 99.76% and 99.49% (partition); mutants 30 of 30 and 16 of 20 (top), 29 of 30 and 18 of 20 (partition) | signoff bench, coverage and mutants on commit 770e951, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 39,958 routed with trees, repair and hold buffers (fill excluded) | own SLVT check on run R2 |
 | partition setup and hold | 0 at SS and FF, both modes | setup +4.4 ps, hold +2.3 ps | so_p3e_rec |
@@ -95,7 +111,31 @@ Closed:
   both corners loaded, the fast corner lost its clock wire delays and a
   -8.2 ps hold miss read +23.2 ps (`runs/port_eco_swaps.rst`).
 
+- The ECO patch on the RTL: frames kept through resets, ring messages
+  served after resets, the stray data flit dropped, the decoder's early skip,
+  the second chunk limit with the engines' lag and the line-pace rule, and
+  the merge at one link word a cycle, each with a test that fails on the
+  frozen RTL and passes on the copy (`runs/eco_rtl.rst`).
+- The specification's band of line starts at the link, from which every link
+  reading now gives its resolution.
+
 Open (sign-off misses also stand in `signoff/pending` with their figures):
+
+- The ECO copy has not been laid out to the end, so neither level of the
+  design of record is signed off; the frozen levels' layout figures above do
+  not carry over. The top's routing band takes 128 more read-data nets,
+  which its global route must show it can carry (design review E13).
+- The hub constraints (`constraints/hub/`) count the block's core_clk,
+  ring_clk and scan_clk budgets from the pin edge, while the block's own
+  count from its port registers (567.6 ps behind the pin at SS on R2); the
+  arrival at each corner is to come from the routed ECO top.
+- The decoder's 16-bit pops lose cycles on a long run of groups above 96
+  bits a group (design review E11); one-slice sets over the second chunk
+  limit are refused though one engine would run them (E14).
+- The band of line starts rests on a measured range (14 to 16 core cycles)
+  of the encoder's tail, not a derived one.
+- Surviving mutants on the ECO copy (listed in `runs/eco_rtl.rst`) have no
+  better test yet.
 
 - The top's clocks check: port-register skew 110.4 ps at SS, the earliest
   register on the control-register branch of stream 3's distribution at
@@ -130,17 +170,22 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels and the rate testbench (`tests/unit/run_rate.sh`),
-the partition through global placement with its own checks and signoff's
-early run, and the top's synthesis with signoff's early run on the
-netlist. Other targets: `make LEVEL-STAGE` (for example
+It applies the ECO patch to the copy in `build/eco` (`make eco-src`), runs
+`signoff run --only lock,design,bench,coverage,mutants` on both levels of
+the copy (`signoff/*_eco.toml`) and `--only lock,design,bench` on the frozen
+levels, the rate testbench in the copy (`tests/unit/run_rate.sh` with the
+workload, cases_a and the ECO's rate cases), the copy's partition through
+global placement with its own checks and signoff's early run, and the
+copy's top synthesis with signoff's early run on the netlist. `make
+eco-TARGET` runs any target below in the copy (for example `make
+eco-rcu_port-abstract`). Other targets: `make LEVEL-STAGE` (for example
 `make rcu_port-place`), `make check-NAME` for the own checks,
 `make rcu_top-check` for the top's floorplan targets,
 `make rcu_port-abstract` and `make rcu_top-abstract` for the timing views
-and LEF, and `make -k signoff`, which builds both levels to GDS, the routed
-ECO round included, with the partition's views and runs signoff and the
-own checks on each, then `make handoff`. `make handoff` collects the hub's
+and LEF, and `make -k signoff`, which builds both levels of the ECO copy to GDS,
+the routed ECO round included, with the partition's views, runs signoff
+and the own checks on each, then `make handoff` from the copy's views
+(`make signoff-frozen` does the same for the frozen levels). `make handoff` collects the hub's
 views (GDS, LEF, Liberty, netlists, SPEF and the hub SDC of
 `constraints/hub/`) into `build/handoff` with a manifest; with
 `HANDOFF_ABSTRACTS=` it takes the views already built instead of running
