@@ -280,8 +280,9 @@ in ``build/eco``.
      - high
      - Engine 1 starts a frame's first group at least
        ``24 * (C - 1,087) + 40`` cycles after engine 0.
-     - throw-away rate runs only (1,016 lost cycles before, none after); no
-       committed case yet
+     - rate test ``rate_lag``, case ``lagchunk``: no lost cycle on the ECO
+       copy; 1,016 cycles lost by engine 1 with the lag off. It covers the
+       lag of a run's first frame, since later frames inherit one
    * - E9
      - A link that saw a core reset reads stale entries if the write pointer
        clears before the port side stops.

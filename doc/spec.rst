@@ -140,12 +140,15 @@ The requirement is tested in three ways:
   window's resolution beside it. The workload's reading is the figure
   ``port_reencode_mpixel_s``, the lower of the two re-encoding ports, with
   the goal of at least 800. It is still read at the link, on 1.6 ns port
-  clocks over eight-line frames, where the resolution is 0.8 Mpixel/s.
+  clocks over eight-line frames, where the band is 4.1 ns a window and the
+  resolution 1.14 Mpixel/s.
 
 The first two need the engines' own signals, which the sign-off testbench
 does not reach, so a second testbench (``tests/unit/rcu_rate_tb.sv``) runs
-the top testbench inside it and counts them, on the workload run and on run
-``cases_a``.
+the top testbench inside it and counts them, on the workload run, on run
+``cases_a`` and on the rate runs ``rate_chunk``, ``rate_tail``,
+``rate_dense`` and ``rate_lag`` (three frames each on an always-ready
+625 MHz link).
 
 Full load is two ports in re-encode and two in passthrough, every stream at
 its full rate. Idle load is all four ports in passthrough.

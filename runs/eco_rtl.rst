@@ -61,7 +61,7 @@ Frozen RTL against the ECO copy, signoff's bench (``signoff run
 signoff/rcu_top_eco.toml --only lock,design,bench,coverage,mutants``, and
 the same for ``rcu_port_eco``) and the rate testbench
 (``tests/unit/run_rate.sh`` in the copy). The frozen figures are from the
-same tests run on the frozen RTL.
+same tests run on the frozen RTL, except where the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +92,11 @@ same tests run on the frozen RTL.
    * - ``rate_dense``, case ``dense`` (2 x 600, 300 to 290, noise)
      - 706.6 Mpixel/s, 2,535 lost cycles
      - no lost cycle, 800.4 at the link (resolution 0.93)
-   * - engine lag (throw-away cases, 2 x 2,304 at ``bpp16`` 128, busy first
-       line, flat left part of slice 0 later)
-     - 1,016 cycles lost by engine 1 in the first frame, 795.2 Mpixel/s
-     - lag 1,603 cycles, no lost cycle, 800.0
+   * - ``rate_lag``, case ``lagchunk`` (2 x 2,304 at ``bpp16`` 128, noise
+       with a flat left half of slice 0 on lines 1 to 5)
+     - with the lag off: 1,016 cycles lost by engine 1 in the first frame,
+       795.2 Mpixel/s over whole frames
+     - no lost cycle, 800.0 at the link (resolution 0.14)
    * - bench, top (12 runs)
      - 20 of 21 items (the last run holds the three new tests)
      - 21 of 21, ``FIGURE port_reencode_mpixel_s`` 800.0
@@ -123,8 +124,10 @@ Not done or not met
 - The time ``t`` from a line's last group to its last push (14 to 16 core
   cycles) is measured, not derived, and the band's resolution rests on it.
 - The decoder's 16-bit pops lose cycles on a long run of groups above 96
-  bits (design review E11). The lag case is covered by throw-away runs only
-  unless a committed case is listed in the rate testbench.
+  bits (design review E11). ``rate_lag`` covers the lag of a run's first
+  frame only, since later frames inherit a lag from the frame before; the
+  "with the lag off" figure comes from an earlier build of the rate
+  testbench with the hold tied off.
 - Surviving mutants on the copy: ``rcu_port_check`` (a bit of the source
   ``bpp16`` stuck at 0), ``rcu_enc_loop`` and ``rcu_enc_sample`` (stage
   conditions of the quantizer loop), ``rcu_out_merge`` (the tag reset and

@@ -63,7 +63,7 @@ typical-only views are estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | ECO copy: not laid out, not judged beyond its RTL checks. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
-| re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 1.14); no lost engine cycle on the workload, cases_a and the three rate cases of the ECO (`fullbuffer`, `longtail`, `dense`); `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link (resolution 7.25), 800.0 at the engines | bench and rate testbench on the ECO copy, `runs/eco_rtl.rst` |
+| re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 1.14); no lost engine cycle on the workload, cases_a and the rate cases of the ECO (`fullbuffer`, `longtail`, `dense`, `lagchunk`); `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link (resolution 7.25), 800.0 at the engines | bench and rate testbench on the ECO copy, `runs/eco_rtl.rst` |
 | bench | every run passes | ECO copy: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 99.79% of lines and 99.55% of branches (top), 99.76% and 99.49% (partition); mutants 30 of 30 and 16 of 20 (top), 29 of 30 and 18 of 20 (partition) | signoff bench, coverage and mutants on commit 770e951, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 39,958 routed with trees, repair and hold buffers (fill excluded) | own SLVT check on run R2 |
