@@ -13,15 +13,15 @@ but not bit-compatible with it; no DSC conformance streams are available, so
 conformance with the standard is untested (see the specification's
 conformance section).
 
-![Routed top with the four partitions merged, M2 to M7](runs/rcu_top_routed.png)
+![Routed top of the frozen design (run R2) with the four partitions merged, M2 to M7](runs/rcu_top_routed.png)
 
 The design is **not** signed off. The RTL is frozen at commit 8a572b6, and
 the design of record is that RTL with the ECO patch
 `eco/resets_and_rates.patch`, which make applies to a copy of the project in
 `build/eco` (`runs/eco_rtl.rst`). The patch keeps every frame taken after a
 reset, serves ring messages from the first ring edge after a reset, drops a
-stray ring data flit, and brings three rate cases back to 800 Mpixel/s with
-no lost engine cycle (early decoder skip, a second chunk limit with the
+stray ring data flit, and brings four rate cases to 800 Mpixel/s with no
+lost engine cycle (early decoder skip, a second chunk limit with the
 engines' lag, 32-bit encoder rate-buffer pops so that the output merge
 writes a link word every cycle). On the copy the bench passes (21 of 21 at
 the top, 16 of 16 through the partitions), with coverage and mutants, and
@@ -57,7 +57,7 @@ specified uncertainty unless stated. Layout figures are those of the frozen
 design: partition figures from build p3e (`runs/port_eco_swaps.rst`), top
 figures from run R2 (`runs/top_route6.rst`, flows of commits 5bd6e46 to
 f064f46) with p3e's views and GDS merged. Bench and rate figures are the ECO
-copy's (commit 770e951, `runs/eco_rtl.rst`). Figures that rest on the SRAMs'
+copy's (commits 770e951 and 4baf615, `runs/eco_rtl.rst`). Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | target | specification | measured | from |
