@@ -116,9 +116,14 @@ Not done or not met
 -------------------
 
 - Neither level of the copy is laid out to the end. The partition's flow
-  ran through global placement in CI form (utilization 60.7% of the core at
-  global placement, floorplan check 0 failures, signoff's early run passes);
-  the full run was started and stopped before detailed routing.
+  (``make eco-rcu_port-abstract``, 10 threads, synthesis of the final patch)
+  reached global route and was stopped at the start of detailed routing:
+  utilization 60.7% of the core at global placement (floorplan check 0
+  failures, signoff's early run passes), clock tree stage 17 min, global
+  route with no overflow (M2 63.8%, M3 61.7%, M4 29.4% used, 859,704 um of
+  wire), 604 hold buffers at the global route, setup +1.4 ps on its
+  estimate, design area 17,538 um2 (67% of the core). The top of the copy
+  was synthesized only.
 - The hub constraints still count the block's budgets from the pin edge.
   The port registers' arrival per corner comes from the routed ECO top.
 - The time ``t`` from a line's last group to its last push (14 to 16 core

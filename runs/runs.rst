@@ -364,14 +364,14 @@ estimates.
    * - `eco_rtl`_
      - both (ECO copy)
      - RTL: bench, coverage, mutants, rate testbench; partition through
-       global placement
+       global route
+     - +1.4 (partition, global route estimate)
+     - 0
+     - 604 hold buffers at global route
+     - 0 (partition)
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - 116,643 cells after synthesis (frozen 116,769); 60.7% at global
-       placement
+     - 116,643 cells after synthesis (frozen 116,769); 17,538 um2, 67% of
+       the core at global route
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst

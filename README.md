@@ -26,8 +26,9 @@ engines' lag, 32-bit encoder rate-buffer pops so that the output merge
 writes a link word every cycle). On the copy the bench passes (21 of 21 at
 the top, 16 of 16 through the partitions), with coverage and mutants, and
 the rate testbench passes. Neither level of the copy is laid out to the end:
-its partition has been placed, and its routed levels, their sign-off runs
-and the hub constraints' port-register arrival are the next work.
+its partition reached global route with no overflow and setup met on the
+estimate, and its routed levels, their sign-off runs and the hub
+constraints' port-register arrival are the next work.
 
 The layout figures below are those of the frozen design, whose levels were
 laid out and judged before the ECO:
