@@ -53,8 +53,6 @@ ci-bench: eco-src
 	done
 	cd $(ECO_DIR) && NUM_CORES=$(NUM_CORES) tests/unit/run_rate.sh workload cases_a rate_chunk rate_tail rate_dense rate_lag
 
-ci: ci-bench $(CI_TARGETS)
-
 # ECO
 # Changes after the RTL freeze are patches on the frozen sources, applied in
 # order to a copy of the project in build/eco, whose test cases are then
@@ -92,6 +90,8 @@ ci-eco-rcu_port: eco-src
 ci-eco-rcu_top: eco-src
 	cd $(ECO_DIR) && $(call orfs,rcu_top) $(TOP_SYNTH_V)
 	signoff run signoff/rcu_top_eco.toml --early $(ECO_DIR)/$(TOP_SYNTH_V)
+
+ci: ci-bench $(CI_TARGETS)
 
 # The frozen levels' synthesized netlists are the start of the ECO's
 # frozen check, which holds the block's ports.

@@ -118,7 +118,7 @@ Not done or not met
 - Neither level of the copy is laid out to the end. The partition's flow
   (``make eco-rcu_port-abstract``, 10 threads, synthesis of the final patch)
   reached global route and was stopped at the start of detailed routing:
-  utilization 60.7% of the core at global placement (floorplan check 0
+  utilization 61.0% of the core at global placement (floorplan check 0
   failures, signoff's early run passes), clock tree stage 17 min, global
   route with no overflow (M2 63.8%, M3 61.7%, M4 29.4% used, 859,704 um of
   wire), 604 hold buffers at the global route, setup +1.4 ps on its
