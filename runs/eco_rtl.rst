@@ -130,9 +130,10 @@ Not done or not met
   cycles) is measured, not derived, and the band's resolution rests on it.
 - The decoder's 16-bit pops lose cycles on a long run of groups above 96
   bits (design review E11). ``rate_lag`` covers the lag of a run's first
-  frame only, since later frames inherit a lag from the frame before; the
-  "with the lag off" figure comes from an earlier build of the rate
-  testbench with the hold tied off.
+  frame only, since later frames inherit a lag from the frame before. Its
+  "with the lag off" figure is the same test on a scratch copy of the ECO
+  copy with engine 1's start hold tied off (``rate_lag: FAIL``, 1,016 cycles
+  lost, 795.2 Mpixel/s).
 - Surviving mutants on the copy: ``rcu_port_check`` (a bit of the source
   ``bpp16`` stuck at 0), ``rcu_enc_loop`` and ``rcu_enc_sample`` (stage
   conditions of the quantizer loop), ``rcu_out_merge`` (the tag reset and
