@@ -25,6 +25,11 @@ foreach line [split [read $sdc_in] "\n"] {
 close $sdc_in
 close $sdc_out
 read_sdc $::env(OBJECTS_DIR)/partition_views.sdc
+# The reset synchronizers' scan bypass is held off, as in the final views.
+# Left free, it gives arcs from core_rst_n and port_rst_n straight to
+# strm_ready, ring_out_valid and tx_valid, which the top then tries to
+# repair as a 1.4 ns path through the ring return.
+set_case_analysis 0 [get_ports scan_mode]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
