@@ -105,7 +105,7 @@ same tests run on the frozen RTL, except where the row says otherwise.
      - 99.79% and 99.55% / 99.76% and 99.49%
    * - mutants, top / partition
      - 29 of 30 and 16 of 20 / 30 of 30 and 18 of 20 (earlier record)
-     - 30 of 30 and 16 of 20 / 29 of 30 and 18 of 20
+     - 30 of 30 and 17 of 20 / 30 of 30 and 18 of 20
 
 The link readings now give their resolution from the band of line starts in
 the specification's "Rates", with the coded words of each chunk
@@ -134,11 +134,23 @@ Not done or not met
   "with the lag off" figure is the same test on a scratch copy of the ECO
   copy with engine 1's start hold tied off (``rate_lag: FAIL``, 1,016 cycles
   lost, 795.2 Mpixel/s).
-- Surviving mutants on the copy: ``rcu_port_check`` (a bit of the source
-  ``bpp16`` stuck at 0), ``rcu_enc_loop`` and ``rcu_enc_sample`` (stage
-  conditions of the quantizer loop), ``rcu_out_merge`` (the tag reset and
-  the descriptor pop), ``rcu_ring_node`` (``in_valid`` stuck at 1 in the
-  write condition) and ``rcu_slice_dec`` (bit 14 of the line count). They
-  need better tests; none was written yet.
+- Surviving mutants on the copy. Two were answered with better tests in
+  the top bench: a sweep of core resets through the output merge's zero
+  words, followed by two frames that refill the link crossing back to back
+  (case ``padded``), catches the merge's tag reset; one refusal for each
+  bit 2 to 9 of the source ``bpp16``, each set just over the chunk limit,
+  catches ``rcu_port_check``. Mutants after them: top 30 of 30 and 17 of
+  20, partition 30 of 30 and 18 of 20, bench runs 15.2 s and 17.4 s. Five
+  survive. Signoff's proof did not decide them (at the top it was stopped
+  for memory beside a layout run), and a reading of the RTL, not a proof,
+  gives these reasons why no test at the pins reaches them: the merge's
+  word count is always 1 when a descriptor is popped, so its pop term is
+  redundant; ``in_first`` falls only with a valid flit, so ``in_valid``
+  in the ring node's write condition is redundant; bit 14 of the
+  decoder's line count moves a frame end or a group start by one cycle,
+  and only in frames of 16,384 lines or more; ``qp_up`` and ``mmap_k`` in
+  the quantizer loop are read only after they are reloaded. The bpp16
+  refusals run on port 2 only, so a later draw of that bit in another
+  port's instance at the top would not be caught.
 - Gate-level simulation, equivalence, crossings, timing and everything on a
   layout have not run on the copy.
