@@ -33,9 +33,13 @@ foreach iterm [$partition getITerms] {
   # Flat synthesis names the bridge's gates by number, so the loads are
   # counted, not matched by name; the last repeater drives them all.
   set loads 0
+  set gates {}
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
       incr loads
+      if {![[[$load getInst] getMaster] isSequential]} {
+        lappend gates [[$load getInst] getName]
+      }
     }
   }
   if {$loads == 0} {
@@ -58,8 +62,15 @@ foreach iterm [$partition getITerms] {
     place_near [$inst getName] {*}$point
     $inst setDoNotTouch 1
   }
+  # The valid bit's capture register has a synchronous reset, so its D
+  # input is a gate that the placer pulled 280 um east to the reset
+  # logic, and the return went there and back (510 ps). Such gates are
+  # held at the line's end, beside the bridge.
+  foreach gate $gates {
+    place_near $gate $bridge_x $band_y
+  }
   incr bits
-  utl::info FLW 73 "ring return $pin: [llength $points] repeaters to $loads loads"
+  utl::info FLW 73 "ring return $pin: [llength $points] repeaters to $loads loads, [llength $gates] gates held at the end"
 }
 if {$bits != 18} {
   utl::error FLW 74 "ring return: $bits ring_out pins on u_port3, 18 expected"
