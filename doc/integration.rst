@@ -288,23 +288,44 @@ Hub constraints
 
 The two files are plain SDC with a few Tcl conditionals. They use no
 procedure and source no other file. The hub sets ``rcu_instance`` to the
-name of its ``rcu_top`` instance before it reads either file. The clocks are
-created at the block's pins under the block's own names, and the budgets in
-the two files count from the clock's edge at the pin. The block's own
-core_clk, ring_clk and scan_clk budgets count from the mean arrival at its
-port registers (567.6 ps behind the core_clk pin at SS on run R2 of the
-frozen design), and the hub balances its registers against those. The files
-therefore do not yet hold the block to its own budgets: every stream input
-is asked to arrive before a balanced hub register launches it, and
-``strmN_ready`` is given about 568 ps that it does not have. The port
-registers' arrival at each corner is to be measured on the routed ECO top
-and added to the files as the clocks' source latency. A hub that carries its own clocks through
-these pins defines them instead as generated clocks of its sources
+name of its ``rcu_top`` instance and ``rcu_corner`` to ``slow`` or ``fast``
+before it reads either file, and reads them once for each corner. The
+clocks are created at the block's pins under the block's own names. The
+block's core_clk, ring_clk and scan_clk budgets count from the clock's
+arrival at one of its port registers, the one nearest their mean, so each
+file adds that register's early or late arrival behind the pin to the
+budgets. ``make rcu_top-hub-arrival`` prints these arrivals at both corners
+and in both modes. The values in the files are estimates from the tree stage
+of the ECO top with interim partition views (``runs/eco_layout.rst``), and
+the routed top's values replace them. The port clock budgets count from the
+pin, as the block's own do. A hub that carries its own clocks through these
+pins defines them instead as generated clocks of its sources
 (``create_generated_clock -divide_by 1``) with the same names, so that the
 budgets and exceptions keep their clocks.
 
-The budgets are the block's own turned round, for the hub's side of each
-pin:
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference register
+     - slow, early / late (ps)
+     - fast, early / late (ps)
+   * - core_clk
+     - a first-stage stream register (slow), a line-buffer slice register
+       (fast)
+     - 562.3 / 645.2
+     - 351.6 / 403.8
+   * - ring_clk
+     - ``u_ring_bridge.ring_in_data_q[10]``
+     - 155.4 / 183.6
+     - 86.8 / 102.0
+   * - scan_clk
+     - a pool register
+     - 1,542.9 / 1,761.6
+     - 1,116.5 / 1,268.8
+
+The budgets are the block's own turned round and moved by the arrival, with
+E and L the early and late arrival of the row's clock:
 
 .. list-table::
    :header-rows: 1
@@ -315,24 +336,24 @@ pin:
      - hub's input delay from the block, max / min (ps)
    * - ``strmN_*`` inputs, ``strmN_ready``
      - core_clk
-     - 690 / -40
-     - 750 / 0
+     - 690 - L / -40 - E
+     - 750 + L / E
    * - ``portN_tx_ready``, ``portN_tx_*`` outputs
      - portN_clk
      - 960 / 0
      - 880 / 0
    * - ``ring_in_*``, ``ring_out_*``
      - ring_clk
-     - 12,000 / 0
-     - 12,000 / 0
+     - 12,000 - L / -E
+     - 12,000 + L / E
    * - ``scan_in``, ``scan_out`` (functional mode)
      - core_clk
-     - 625 / 0
-     - 625 / 0
+     - 625 - L / -E
+     - 625 + L / E
    * - every input, every output (scan shift)
      - scan_clk
-     - 5,000 / 0
-     - 5,000 / 0
+     - 5,000 - L / -E
+     - 5,000 + L / E
 
 We use the budgets where the hub times its own logic with the block as a
 black box. A run on the block's Liberty views or netlists sets
@@ -350,11 +371,12 @@ and chain-end flops. The fan-out proofs of the last two run only where the
 block's own constraints are read. In a flat functional analysis the first
 flop of each partition chain therefore shows as unconstrained at SI (32
 pins), since its only path comes through a hop latch. That path is timed in
-scan shift. We read both files in OpenSTA on a hub of one instance, once
-with the block's slow Liberty view and once with the routed netlists and the
-slow cell libraries, without parasitics. No object that they name was
-missing, and a hub input that changes at the clock edge failed the 40 ps
-hold budget, as it should.
+scan shift. We read both files in OpenSTA on a hub of one instance of the
+ECO top's synthesized netlist at both corners and wrote the constraints back
+out: every budget carried the arrival, and a corner other than slow or fast
+stopped the read. The files were read on the frozen design's Liberty view
+and routed netlists before the arrival was added. They are not yet read on
+the ECO top's views, which do not exist until it is routed.
 
 The Liberty views are written in functional mode and have no scan_clk arcs,
 so scan shift across the block's pins is timed only against the budgets or

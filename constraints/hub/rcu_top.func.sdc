@@ -1,6 +1,10 @@
-# The hub names its instance of rcu_top in rcu_instance before it reads this file.
+# The hub names its instance of rcu_top in rcu_instance, and the corner it
+# analyses (slow or fast) in rcu_corner, before it reads this file.
 if {![info exists rcu_instance]} {
   error "set rcu_instance to the hub's instance of rcu_top before reading this file"
+}
+if {![info exists rcu_corner] || $rcu_corner ni {slow fast}} {
+  error "set rcu_corner to slow or fast before reading this file"
 }
 
 # A run on the block's Liberty views sets rcu_budgets to 0 and leaves the
@@ -12,10 +16,10 @@ if {![info exists rcu_budgets]} {
 }
 
 # CLOCKS
-# Each clock is defined where it enters the block, and the budgets below
-# count from its edge there. The block's own core_clk and ring_clk budgets
-# count from the mean arrival at its port registers, which this file does
-# not add yet, so the stream budgets here are wrong by that arrival.
+# Each clock is defined where it enters the block. The block's own core_clk
+# and ring_clk budgets count from the clock's arrival at one of its port
+# registers, so the budgets below add that arrival, early or late, at the
+# corner analysed. The port clock budgets count from the pin.
 create_clock -name core_clk -period 1250 [get_pins $rcu_instance/core_clk]
 set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -104,18 +108,32 @@ foreach port {0 1 2 3} {
   set_false_path -hold -through $lockup_outputs
 }
 
+# REFERENCE ARRIVAL
+# Early and late clock arrival (ps) behind the pin at the register that the
+# block's budgets count from (make rcu_top-hub-arrival). These are estimates
+# from the tree stage of the ECO top with interim partition views, and the
+# routed top's values replace them.
+set rcu_arrival [dict get {
+  slow {core_clk {562.3 645.2} ring_clk {155.4 183.6}}
+  fast {core_clk {351.6 403.8} ring_clk {86.8 102.0}}
+} $rcu_corner]
+lassign [dict get $rcu_arrival core_clk] core_early core_late
+lassign [dict get $rcu_arrival ring_clk] ring_early ring_late
+
 # PORT BUDGETS
 if {$rcu_budgets} {
-  # Each budget is the block's own turned round. The block takes a stream
-  # input up to 560 ps after the edge (40 ps at the earliest), so the hub
-  # must have it at the pin 690 ps before the next edge and hold it 40 ps
-  # after its own. The block gives strm_ready 500 ps of the period outside,
-  # so it may arrive 750 ps after the edge.
+  # Each budget is the block's own turned round and moved by the arrival.
+  # The block takes a stream input up to 560 ps after its register's edge
+  # (40 ps at the earliest), so the hub must have it at the pin 690 ps,
+  # less the late arrival, before the next pin edge, and hold it 40 ps past
+  # the early arrival. The block gives strm_ready 500 ps of the period
+  # outside, so it may arrive 750 ps after the late arrival, and not before
+  # the early one.
   set stream_inputs [get_pins "$rcu_instance/strm*_data\[*\] $rcu_instance/strm*_valid $rcu_instance/strm*_sof $rcu_instance/strm*_eof $rcu_instance/strm*_sos $rcu_instance/strm*_eos"]
-  set_output_delay -clock core_clk -max 690 $stream_inputs
-  set_output_delay -clock core_clk -min -40 $stream_inputs
-  set_input_delay -clock core_clk -max 750 [get_pins $rcu_instance/strm*_ready]
-  set_input_delay -clock core_clk -min 0 [get_pins $rcu_instance/strm*_ready]
+  set_output_delay -clock core_clk -max [expr {690 - $core_late}] $stream_inputs
+  set_output_delay -clock core_clk -min [expr {-40 - $core_early}] $stream_inputs
+  set_input_delay -clock core_clk -max [expr {750 + $core_late}] [get_pins $rcu_instance/strm*_ready]
+  set_input_delay -clock core_clk -min $core_early [get_pins $rcu_instance/strm*_ready]
 
   # The link layer has 720 ps of the period after the tx outputs, so they
   # may arrive 880 ps after the edge. It takes up to 640 ps to drive
@@ -129,15 +147,15 @@ if {$rcu_budgets} {
   }
 
   # Ring, 8 ns outside in each direction
-  set_output_delay -clock ring_clk -max 12000 [get_pins $rcu_instance/ring_in_*]
-  set_output_delay -clock ring_clk -min 0 [get_pins $rcu_instance/ring_in_*]
-  set_input_delay -clock ring_clk -max 12000 [get_pins $rcu_instance/ring_out_*]
-  set_input_delay -clock ring_clk -min 0 [get_pins $rcu_instance/ring_out_*]
+  set_output_delay -clock ring_clk -max [expr {12000 - $ring_late}] [get_pins $rcu_instance/ring_in_*]
+  set_output_delay -clock ring_clk -min [expr {-$ring_early}] [get_pins $rcu_instance/ring_in_*]
+  set_input_delay -clock ring_clk -max [expr {12000 + $ring_late}] [get_pins $rcu_instance/ring_out_*]
+  set_input_delay -clock ring_clk -min $ring_early [get_pins $rcu_instance/ring_out_*]
 
   # The chain ends are clocked by core_clk in functional mode, and the block
   # leaves half the period outside at each.
-  set_output_delay -clock core_clk -max 625 [get_pins "$rcu_instance/scan_in\[*\]"]
-  set_output_delay -clock core_clk -min 0 [get_pins "$rcu_instance/scan_in\[*\]"]
-  set_input_delay -clock core_clk -max 625 [get_pins "$rcu_instance/scan_out\[*\]"]
-  set_input_delay -clock core_clk -min 0 [get_pins "$rcu_instance/scan_out\[*\]"]
+  set_output_delay -clock core_clk -max [expr {625 - $core_late}] [get_pins "$rcu_instance/scan_in\[*\]"]
+  set_output_delay -clock core_clk -min [expr {-$core_early}] [get_pins "$rcu_instance/scan_in\[*\]"]
+  set_input_delay -clock core_clk -max [expr {625 + $core_late}] [get_pins "$rcu_instance/scan_out\[*\]"]
+  set_input_delay -clock core_clk -min $core_early [get_pins "$rcu_instance/scan_out\[*\]"]
 }

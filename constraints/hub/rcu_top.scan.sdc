@@ -1,6 +1,10 @@
-# The hub names its instance of rcu_top in rcu_instance before it reads this file.
+# The hub names its instance of rcu_top in rcu_instance, and the corner it
+# analyses (slow or fast) in rcu_corner, before it reads this file.
 if {![info exists rcu_instance]} {
   error "set rcu_instance to the hub's instance of rcu_top before reading this file"
+}
+if {![info exists rcu_corner] || $rcu_corner ni {slow fast}} {
+  error "set rcu_corner to slow or fast before reading this file"
 }
 
 # A run on the block's Liberty views sets rcu_budgets to 0 and leaves the
@@ -13,9 +17,9 @@ if {![info exists rcu_budgets]} {
 
 # CLOCKS
 # Every clock root in the block takes scan_clk in scan shift, so the
-# functional clock pins are idle. The budgets below count from the pin's
-# edge, and the block's own scan budgets from the mean arrival at its port
-# registers, which this file does not add yet.
+# functional clock pins are idle. The block's own scan budgets count from
+# scan_clk's arrival at one of its port registers, so the budgets below add
+# that arrival, early or late, at the corner analysed.
 create_clock -name scan_clk -period 10000 [get_pins $rcu_instance/scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
@@ -36,15 +40,23 @@ set_case_analysis 1 [get_pins "$rcu_instance/core_rst_n $rcu_instance/ring_rst_n
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells -quiet */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells -quiet */fakeram*]
 
+# REFERENCE ARRIVAL
+# Early and late scan_clk arrival (ps) behind the pin at the register that
+# the block's scan budgets count from (make rcu_top-hub-arrival). These are
+# estimates from the tree stage of the ECO top with interim partition
+# views, and the routed top's values replace them.
+lassign [dict get {slow {1542.9 1761.6} fast {1116.5 1268.8}} $rcu_corner] scan_early scan_late
+
 # PORT BUDGETS
 if {$rcu_budgets} {
   # The block leaves half the scan_clk period outside on every input and
-  # output, so the hub has the other half on each side.
+  # output, counted from its reference register, so the hub has the other
+  # half on each side, moved by the arrival.
   set tester_inputs [get_pins "$rcu_instance/strm*_data\[*\] $rcu_instance/strm*_valid $rcu_instance/strm*_sof $rcu_instance/strm*_eof $rcu_instance/strm*_sos $rcu_instance/strm*_eos $rcu_instance/port*_tx_ready $rcu_instance/ring_in_* $rcu_instance/scan_in\[*\] $rcu_instance/scan_en"]
-  set_output_delay -clock scan_clk -max 5000 $tester_inputs
-  set_output_delay -clock scan_clk -min 0 $tester_inputs
+  set_output_delay -clock scan_clk -max [expr {5000 - $scan_late}] $tester_inputs
+  set_output_delay -clock scan_clk -min [expr {-$scan_early}] $tester_inputs
 
   set tester_outputs [get_pins "$rcu_instance/strm*_ready $rcu_instance/port*_tx_data\[*\] $rcu_instance/port*_tx_valid $rcu_instance/port*_tx_sof $rcu_instance/port*_tx_eof $rcu_instance/ring_out_* $rcu_instance/scan_out\[*\]"]
-  set_input_delay -clock scan_clk -max 5000 $tester_outputs
-  set_input_delay -clock scan_clk -min 0 $tester_outputs
+  set_input_delay -clock scan_clk -max [expr {5000 + $scan_late}] $tester_outputs
+  set_input_delay -clock scan_clk -min $scan_early $tester_outputs
 }

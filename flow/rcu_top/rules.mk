@@ -85,6 +85,25 @@ rcu_top-clock-report:
 	  CHECK_ODB=$(CLOCK_ODB) CHECK_SDC=constraints/rcu_top.func.sdc RCU_MODE_PINS_FREE=0 \
 	  'CLOCK_LIMITS=$(CLOCK_LIMITS)' GATE_WINDOW=$(GATE_WINDOW) CORNERS=$(CORNERS)
 
+# HUB ARRIVAL
+# The clock arrival at the register that each of the block's own budgets
+# counts from, at each corner, one corner a session, on the final database
+# and its parasitics unless HUB_ODB names an earlier stage (then an
+# estimate). The hub's constraint files add these to the budgets.
+HUB_ODB ?= 6_final.odb
+HUB_SPEF ?= $(if $(filter 6_final.odb,$(HUB_ODB)),$(call results,rcu_top)/6_final.spef)
+.PHONY: rcu_top-hub-arrival
+rcu_top-hub-arrival:
+	set -e; for corner in slow fast; do \
+	  $(call orfs,rcu_top) run RUN_SCRIPT=flow/rcu_top/hub_arrival.tcl RUN_LOG_NAME_STEM=hub_arrival_func_$$corner \
+	    CORNERS=$$corner HUB_ODB=$(HUB_ODB) HUB_SPEF=$(HUB_SPEF) CHECK_SDC=constraints/rcu_top.func.sdc \
+	    RCU_MODE_PINS_FREE=0 'HUB_CLOCKS=core_clk ring_clk'; \
+	  $(call orfs,rcu_top) run RUN_SCRIPT=flow/rcu_top/hub_arrival.tcl RUN_LOG_NAME_STEM=hub_arrival_scan_$$corner \
+	    CORNERS=$$corner HUB_ODB=$(HUB_ODB) HUB_SPEF=$(HUB_SPEF) CHECK_SDC=constraints/rcu_top.scan.sdc \
+	    RCU_MODE_PINS_FREE=0 HUB_CLOCKS=scan_clk; \
+	done
+	grep -h HUB_ARRIVAL build/rcu_top/logs/asap7/rcu_top/base/hub_arrival_*.log
+
 # The routed top's picture for the run records, from its merged GDS.
 .PHONY: rcu_top-routed-image
 rcu_top-routed-image:
