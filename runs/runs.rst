@@ -372,6 +372,24 @@ estimates.
      - \-
      - 116,643 cells after synthesis (frozen 116,769); 17,538 um2, 67% of
        the core at global route
+   * - `eco_layout`_
+     - rcu_port (ECO copy)
+     - detailed route
+     - +3.9 (tree stage estimate)
+     - 0
+     - scan +15.0 at the tree stage; 604 hold buffers at global route
+     - 0
+     - 0 violations after 8 passes
+     - 17,538 um2, 67% of the core
+   * - `eco_layout`_
+     - rcu_top (ECO copy)
+     - tree stage, interim partition views
+     - +0.2 (was -694.6, then -271.5)
+     - \-
+     - scan +14.9
+     - \-
+     - \-
+     - \-
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
@@ -409,3 +427,4 @@ estimates.
 .. _port_eco_swaps: port_eco_swaps.rst
 .. _top_route6: top_route6.rst
 .. _eco_rtl: eco_rtl.rst
+.. _eco_layout: eco_layout.rst

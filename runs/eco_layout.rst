@@ -1,0 +1,146 @@
+ECO copy: partition routed, top through its tree stage
+========================================================
+
+We laid out the ECO copy (``make eco-rcu_port-abstract``, the patch of
+commit 521c35f, flows of commit 6bd7bd4) from an empty build folder, the
+partition at 10 threads and the top at 4, beside each other. The partition
+reached its detailed route with 0 violations. The top ran from synthesis to
+its tree stage against interim views of the partition's global-route
+database, and two faults of the top's flow showed there.
+
+Partition
+---------
+
+Synthesis of the final patch, then the frozen flow unchanged. The clock tree
+and global route repeat the earlier trial of the same patch to the figure
+(604 hold buffers, 17,538 um2), since the thread count was the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - global placement
+     - 18 min 32 s
+     - 16,006 um2, 61% of the core after detailed placement
+   * - clock tree
+     - 16 min 6 s
+     - core_clk target 373.8 ps, 734 pad buffers, branch means within
+       -11.0 to +10.7 ps; scan hold -97.7 ps before repair, 8,896 scan and
+       33 functional hold buffers; func setup +3.9 ps, scan hold +15.0 ps
+   * - global route
+     - 20 min 43 s
+     - 0 overflow; M2 63.8%, M3 61.7%, M4 29.4%, M5 25.6%, M6 3.8%;
+       859,704 um; 604 hold buffers; 17,538 um2, 67% of the core
+   * - detailed route
+     - 2 h 45 min 32 s, peak 42.3 GB
+     - 40,199 / 5,689 / 4,178 / 319 / 16 / 3 / 3 / 0 violations over 8
+       passes
+
+Interim partition views
+-----------------------
+
+The top's first tree stage stopped at -694.6 ps of functional setup on one
+path: ``core_rst_n`` into ``u_port3``, out on ``ring_out_valid`` (a 364.8 ps
+arc of the view), and back along the ring return to the bridge. Its repair
+resized 704 cells without effect. The interim views
+(``flow/rcu_top/partition_views.tcl``) were written with ``scan_mode`` free,
+so the reset synchronizers' scan bypass put arcs from the resets to the
+outputs into the view. The final views hold ``scan_mode`` at 0 for that
+reason, and the interim views now do the same (commit 32d8248). Written
+again from the global-route database, the view has no arc from
+``core_rst_n`` to an output, and its core_clk insertion reads 351.8 ps at
+SS.
+
+Ring return
+-----------
+
+With clean views the tree stage read -271.5 ps after its repair, again at
+``u_ring_bridge.core_in_valid_q``. Its report before the repair::
+
+   u_port3/core_clk to u_port3/ring_out_valid     738.6 ps  (view)
+   15 locked repeaters to x = 18 um               769.1 ps
+   wire1098 east to x = 153 um                    121.9 ps
+   _35490_ AND3 at x = 300 um                     120.3 ps
+   7 buffers back west to the register at x = 21  270.0 ps
+   slack                                         -664.5 ps (capture at 374 ps)
+
+The valid bit's capture register has a synchronous reset, so its D input is
+an AND of the returned valid with two reset terms. Those come from the
+top's core reset logic near the die's centre (x = 355 um), and the placer
+put the gate beside them. The return went to the bridge, 280 um east to the
+gate and back. ``flow/rcu_top/ring_return.tcl`` now holds every load of the
+return that is not a register at the line's end, beside the bridge (commit
+9159925). On the next placement the gate sat there and the tree stage read
++0.2 ps of functional setup, scan hold +14.9 ps, with no other change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top tree stage (ECO copy, SS, placement parasitics)
+     - views with scan_mode free
+     - views held, gate free
+     - views held, gate at the line's end
+   * - functional setup after repair
+     - -694.6 ps
+     - -271.5 ps
+     - +0.2 ps
+   * - scan hold after repair
+     - +14.9 ps
+     - +14.9 ps
+     - +14.9 ps
+   * - cells resized by the setup repair
+     - 704
+     - 482
+     - not read
+
+Other tree-stage figures of the last run: partition pins 250.1 to 251.8 ps
+(window 250 to 270 ps), set gates 287.0 ps, register tree 453.8 to 693.0 ps
+(mean 559.5), stream tap 528.6 to 625.3 ps (mean 614.4), set trees 519.5 to
+688.1 ps, ring capture registers 749.0 ps.
+
+Memory
+------
+
+Two top runs beside the partition's detailed route were stopped by the
+kernel's out-of-memory handler, a global route at 3.0 GB and a global
+placement at 2.7 GB, while the router held 41.5 GB of the machine's 47 GB.
+The router was given the lower out-of-memory score, so only the top's runs
+were lost. The top's placement ran again once the router had passed its
+peak.
+
+Hub arrival
+-----------
+
+``make rcu_top-hub-arrival HUB_ODB=4_cts.odb`` on the last tree stage, as
+estimates on placement parasitics with the interim views (early / late, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - fast
+   * - core_clk
+     - 562.3 / 645.2 (mean 603.8)
+     - 351.6 / 403.8 (mean 377.7)
+   * - ring_clk
+     - 155.4 / 183.6
+     - 86.8 / 102.0
+   * - scan_clk
+     - 1,542.9 / 1,761.6
+     - 1,116.5 / 1,268.8
+
+Its first run stopped at its second line (the kit's Liberty script needs the
+flow's utilities), as it should when it cannot read the design.
+
+Not done
+--------
+
+- The partition's ECO stage, fill, final report, GDS and views, and its
+  signoff run.
+- The top's global and detailed route with the partition's final views, its
+  ECO, views, signoff run and own checks; the hub arrival on the routed top.
+- A whole clean-clone CI run after commit 6bd7bd4 (that one passed in
+  5,669 s).
