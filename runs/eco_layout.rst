@@ -135,12 +135,37 @@ estimates on placement parasitics with the interim views (early / late, ps):
 Its first run stopped at its second line (the kit's Liberty script needs the
 flow's utilities), as it should when it cannot read the design.
 
+Partition ECO stage
+-------------------
+
+The routed partition's ECO stage (``flow/common/eco.tcl``) read its
+extracted parasitics and swapped thresholds: 8 registers to slower twins
+for scan hold, then 9 cells to faster ones over three functional rounds
+(setup -13.3, -8.5, then +0.6 ps, hold +10.1 ps in both modes). It then
+took out 9 hold buffers of 5 chains on failing setup paths and handed 6
+nets to the router. Its first route attempt stopped on DRT-1231 (no access
+point at the SE pin of an encoder register), which the stage answers by
+routing that net again as well; the stage was still routing, at 37.8 GB,
+when this record was written.
+
+Top global route
+----------------
+
+The top's global route on the tree stage above (interim views) took 4 min
+27 s of pin access and 66 s of routing. Its repair after routing was
+stopped by the out-of-memory handler after 36 min at 10.9 GB, beside the
+partition's ECO route at 33.7 GB, before it wrote its layer usage. The
+read-data line of the flow placed 2,116 repeaters on 466 connections over
+120 um. The routing band's load (design review E13) is therefore still
+unread.
+
 Not done
 --------
 
-- The partition's ECO stage, fill, final report, GDS and views, and its
-  signoff run.
+- The partition's ECO stage to its end, fill, final report, GDS and views,
+  and its signoff run.
 - The top's global and detailed route with the partition's final views, its
   ECO, views, signoff run and own checks; the hub arrival on the routed top.
 - A whole clean-clone CI run after commit 6bd7bd4 (that one passed in
-  5,669 s).
+  5,669 s). The bench of both ECO configurations and the rate testbench
+  (six cases) passed on the patch of commit 521c35f.
