@@ -167,5 +167,7 @@ Not done
 - The top's global and detailed route with the partition's final views, its
   ECO, views, signoff run and own checks; the hub arrival on the routed top.
 - A whole clean-clone CI run after commit 6bd7bd4 (that one passed in
-  5,669 s). The bench of both ECO configurations and the rate testbench
-  (six cases) passed on the patch of commit 521c35f.
+  5,669 s). On the patch of commit 521c35f the bench and coverage of both
+  ECO configurations passed (coverage 99.79% of lines and 99.55% of
+  branches at the top, 99.76% and 99.49% in the partition), and so did the
+  rate testbench's six cases.
