@@ -141,7 +141,10 @@ the fourth edge. A port starts the frame whose first word it took once its
 link crossing is up, about three port_clk and six core_clk cycles after the
 release, and holds the following words meanwhile. While ``portN_rst_n`` is
 low, and until the crossing is up after its release, the port takes no new
-frame, so ``strmN_ready`` falls once the port's input registers are full.
+frame, so ``strmN_ready`` falls once the port's input registers are full. A
+port reset cuts only the frame that the link had begun. Every other frame
+that the port has taken, including one taken in the core cycles before the
+reset reached the core side, leaves after the release.
 
 Partition ports
 ---------------
@@ -195,15 +198,15 @@ bits ``[e*w +: w]`` of a port of width ``2w``.
    * - ``rb_dec_pop``
      - out
      - 1
-     - rate buffer pop of 16 bits
+     - rate buffer pop of 32 bits, at most one a cycle
    * - ``rb_enc_pop``
      - out
      - 1
      - rate buffer pop of 32 bits (one push), at most one a cycle
    * - ``rb_dec_rdata``
      - in
-     - 16
-     - popped bits, 4 cycles after the pop, first bit in bit 15
+     - 32
+     - popped bits, 4 cycles after the pop, first bit in bit 31
    * - ``rb_enc_rdata``
      - in
      - 32

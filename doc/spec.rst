@@ -569,10 +569,11 @@ Every pop returns its data exactly 4 core cycles later: partition output
 register, top request register, macro read, top read register, partition
 input register. A client issues requests (push, pop or both) at most once in
 any two consecutive cycles for a line buffer, so the pending word write takes
-the cycle between. A rate-buffer client may push and pop in every cycle. A
-decoder's client pops one 16-bit beat and an encoder's client one 32-bit word,
-exactly one of the encoder's pushes, so the output merge can write one link
-word in every cycle.
+the cycle between. A rate-buffer client may push and pop in every cycle, and
+every pop takes 32 bits, two 16-bit beats. An encoder's pop is exactly one of
+its pushes, so the output merge can write one link word in every cycle, and a
+decoder reads up to 192 bits in a group's six cycles, more than the costliest
+group.
 
 A coded line often ends well before its chunk does. The decoder's rate-buffer
 client then skips the rest of the chunk with one request, which moves the
@@ -637,8 +638,8 @@ was high at the unit's output in cycle ``t``.
    * - ``rb_pop``
      - out
      - 1
-     - pop one beat; at most one a cycle, only while ``rb_beats`` is above the
-       pops still in flight. Also high in the cycle after ``rb_skip``, for the
+     - pop two beats; at most one pop a cycle, only while ``rb_beats`` is
+       above the beats of the pops still in flight. Also high in the cycle after ``rb_skip``, for the
        skip
    * - ``rb_skip``, ``rb_skip_beats``
      - out
@@ -648,8 +649,8 @@ was high at the unit's output in cycle ``t``.
        after
    * - ``rb_rdata``
      - in
-     - 16
-     - popped beat
+     - 32
+     - popped beats, the first in bits 31:16
    * - ``lb_push``, ``lb_eol``, ``lb_wdata``, ``lb_pop``, ``lb_sol``,
        ``lb_rdata``
      - out/in
@@ -667,9 +668,11 @@ was high at the unit's output in cycle ``t``.
        on the first pixel of a line
 
 The decoder takes every line's chunk as ``4 * ceil(chunk_bytes / 8)`` beats and
-discards the bits after the line's last group. It pops up to 63 beats ahead of
-its read position and keeps them, 64 beats in all. Pixels beyond
-``slice_width`` are not output and not pushed.
+discards the bits after the line's last group. It pops two beats at a time
+and keeps up to 64 beats from its read position on. Its pops bring up to 32
+bits a cycle, a third more than the costliest group needs, so a run of costly
+groups never empties the window. Pixels beyond ``slice_width`` are not output
+and not pushed.
 
 No group costs more than 129 bits: BP with three units of size 10 at a
 predicted size of 0 costs 3 + 3 + 3 x 41, MMAP at most 124, MPP 80 and MPPF
@@ -677,11 +680,13 @@ predicted size of 0 costs 3 + 3 + 3 x 41, MMAP at most 124, MPP 80 and MPPF
 ``n * 129`` bits of the read position. Once ``n`` is at most 6 and the popped
 beats reach that bound, the decoder skips the rest of the chunk in one
 request. The next chunk's beats then take the window's places from the bound
-on, which is at most 50 beats ahead, so at least 13 places are free. With the
-window full, the skip goes out 35 cycles before the next line can start, and
-the next chunk's first 9 beats are in the window 19 cycles after it. A line
-therefore starts without a lost cycle wherever the previous line ends in its
-chunk. A line that reaches its chunk's last beat needs no skip. If the beats
+on, rounded up to an even beat and at most 51 beats ahead, so at least 13
+places are free. The pop that would end the chunk waits until the line's last
+six groups have begun or the read position is within 32 beats of the chunk's
+end, and then while the skip can still cut the chunk, so the unused end of a
+chunk never fills the window in place of the next chunk. A line therefore
+starts without a lost cycle wherever the previous line ends in its chunk. A
+line whose bound reaches its chunk's last beat needs no skip. If the beats
 up to the bound have not arrived in time (a source that offers the chunk
 late), the rest is skipped once the read position has left the chunk, and
 the next line waits for the refill.
@@ -843,11 +848,13 @@ enable, so gated logic is clocked through reset.
        edge.
    * - ``portN_rst_n``
      - 200 ns
-     - clears port N's link side. The core side of its crossing clears its
-       half and drops the rest of a frame that the reset cut. The port takes
-       no new frame until its crossing is up again, a few port_clk cycles
-       after the release, so its stream waits meanwhile. The port's mode and
-       registers are kept.
+     - clears port N's link side and cuts the frame that the link had
+       begun, whose remaining words the crossing drops after the release.
+       Every other frame that the port has taken, including one taken before
+       the core side saw the reset, is kept and leaves after the release. The port
+       takes no new frame until its crossing is up again, a few port_clk
+       cycles after the release, so its stream waits meanwhile. The port's
+       mode and registers are kept.
    * - ``ring_rst_n``
      - 400 ns
      - clears the ring side of the bridge. The core side drops flits in
@@ -862,9 +869,11 @@ involved (port_clk at 100 MHz, ring_clk at 50 MHz), with margin.
 The link crossing is cleared by a handshake. A core reset reaches the port
 side through a synchronizer, the port side stops reading and clears its
 pointer, and only when that acknowledgement is back does the core side clear
-its write pointer, so the link never reads a stale entry. A port reset clears
-the port side at once and the core side holds its half clear until the port
-side is up again. The switch takes no frame while the crossing is down.
+its write pointer, so the link never reads a stale entry. A port reset leaves
+both pointers alone. The core side goes on writing while there is room, the
+port side stops reading, and after the release it reads on from where it
+stopped, dropping words up to the next first word. The switch takes no frame
+while the port side is down.
 
 The ring bridge has no handshake. A reset clears its own side's halves of both
 FIFOs at once. The other side holds its halves clear while its synchronizer

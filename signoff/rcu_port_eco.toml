@@ -16,13 +16,12 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # The ECO is a new run of the patched RTL, so only the ports are held to the
-# frozen partition. The encoder rate buffers' read data widened to one link
-# word a pop.
+# frozen partition. Both rate buffers' read data widened to two beats a pop.
 [frozen]
 start = "build/rcu_port/results/asap7/rcu_port/base/1_2_yosys.v"
 keep = ["ports"]
-except = ["rb_enc_rdata*"]
-reason = "the encoder rate buffers return 32 bits a pop, so that the output merge can write a link word every core cycle"
+except = ["rb_enc_rdata*", "rb_dec_rdata*"]
+reason = "both rate buffers return 32 bits a pop, so that the output merge can write a link word every core cycle and the decoder can read its costliest runs of groups at the pixel rate"
 
 # MACROS
 # The pool's memories sit at the top, but the partition's bench is the top's
@@ -91,8 +90,8 @@ reason = "the stream interface carries slice starts, but chunks are told apart b
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_cdc.write_gray*", "u_link_cdc.core_up*", "u_link_cdc.read_gray*", "u_link_cdc.port_up*"]
-reason = "Gray pointers and up flags of the link crossing, each into a two-flop synchronizer"
+from = ["u_link_cdc.write_gray*", "u_link_cdc.core_up*", "u_link_cdc.read_gray*", "u_link_cdc.port_up*", "u_link_cdc.port_paired*"]
+reason = "Gray pointers and up and pairing flags of the link crossing, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
