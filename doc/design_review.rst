@@ -269,8 +269,11 @@ in ``build/eco``.
      - The specification bounded line starts at the link to one core cycle;
        flat and mixed pictures move them by up to 46 cycles.
      - medium
-     - "Rates" gives the band of line starts, and every link reading prints
-       its resolution from it.
+     - "Rates" gives the band of line starts with every term that moves
+       them (the chunk before, the fill of the line's first rate-buffer
+       word, the wait in the link crossing), and every link reading prints
+       its resolution from it. The band is wide (40.2 Mpixel/s on the
+       workload), so the lost-cycle count carries the requirement.
      - every link reading of the bench and the rate testbench
    * - E8
      - 2 x 2,304 at ``bpp16`` 128 (``C`` = 1,152), a busy first line and a

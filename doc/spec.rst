@@ -112,19 +112,36 @@ a frame to its last. The frame's set-up before the first group (the decoder
 sizes its chunks and waits for its first chunk) is not part of it.
 
 A rate read at the link over a window has a resolution, and a reading is
-given with it. The output merge writes one link word a cycle and starts a
-line in the cycle after the last word of the line before. A line start
-therefore follows the end of a chunk, which lies ``4 + p`` core cycles and
-``L - C`` zero words after the engine's last push of that line (``C`` coded
-words of ``L`` link words, ``p`` = 1 for an even ``C``). That push lies a time
-``t`` after the line's last group, 14 to 16 core cycles in every case we ran
-(a measured range, not a derived one). The zero words leave at the link's
-pace when the link is the slower side. Line starts within a frame thus lie in
-a band as wide as the spread of ``t + p`` (at most 3 core cycles), plus the
-spread of ``L - C`` over the chunks that end the window's first and last
-lines in periods of the clock that the link is read on, plus one period of
-that clock. A window is read to within that band, and a reading may fall
-below 800 Mpixel/s by no more than it.
+given with it. Line starts at the link move with each line's content by tens
+of core cycles, although the engines start every line exactly ``6G`` cycles
+after the one before. The output merge starts a line once the chunk before
+has left and the line's first coded word can be popped, and the word then
+waits behind the words ahead of it in the link crossing:
+
+- The chunk before ends ``4 + p`` core cycles and ``L - C`` zero words after
+  the engine's last push of its line (``C`` coded words of ``L`` link words,
+  ``p`` = 1 for an even ``C``). The zero words leave at the pace of the
+  slower of the two clocks.
+- The first coded word can be popped once the encoder has completed the
+  line's first 64-bit word in its rate buffer, after one to 16 groups (at
+  least 4 bits a group), or at the end of a shorter line. The merge may take
+  two more cycles after a chunk on the same engine.
+- Each of these pushes follows its group by a time ``t``, 14 to 16 core
+  cycles in every case we ran (a measured range, not a derived one).
+- A word waits in the crossing behind at most the 15 others that the merge
+  holds slots for, and the link's backlog of the line before shows there.
+
+The start of a line, measured from the engines' start of it, therefore lies
+in a band as wide as the larger of the spread after the chunk end (the
+spread of ``t + p`` and of ``L - C`` over the two lines, in periods of the
+slower clock) and the spread of the first word's fill (the spread of ``t``
+plus two cycles and up to 15 groups of six cycles), plus 17 periods of the
+link's clock for the crossing and the stamp. A window between two line starts
+is read to within that band, and a reading may fall below 800 Mpixel/s by
+no more than it. Over the workload's windows of six lines (2,880 ns) the band
+is 144.7 ns, so its reading has a resolution of 40.2 Mpixel/s. A link reading
+therefore shows that no more than a few percent is lost; the lost-cycle count
+below is what shows that none is.
 
 The requirement is tested in three ways:
 
@@ -137,11 +154,10 @@ The requirement is tested in three ways:
   engines. Its resolution is one core cycle a frame.
 - The testbench reads the rate at the link over the windows from the second
   line to the last line of each frame after the first, and prints the
-  window's resolution beside it. The workload's reading is the figure
-  ``port_reencode_mpixel_s``, the lower of the two re-encoding ports, with
-  the goal of at least 800. It is still read at the link, on 1.6 ns port
-  clocks over eight-line frames, where the band is 4.1 ns a window and the
-  resolution 1.14 Mpixel/s.
+  window's band and resolution beside it. The workload's reading is the
+  figure ``port_reencode_mpixel_s``, the lower of the two re-encoding ports,
+  with the goal of at least 800. It is read at the link, on 1.6 ns port
+  clocks over eight-line frames, with the resolution given above.
 
 The first two need the engines' own signals, which the sign-off testbench
 does not reach, so a second testbench (``tests/unit/rcu_rate_tb.sv``) runs

@@ -64,7 +64,7 @@ typical-only views are estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | ECO copy: partition routed with 0 violations and top at its tree stage (`runs/eco_layout.rst`), neither judged beyond its RTL checks. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
-| re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 1.14); no lost engine cycle on the workload, cases_a and the rate cases of the ECO (`fullbuffer`, `longtail`, `dense`, `lagchunk`); `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link (resolution 7.25), 800.0 at the engines | bench and rate testbench on the ECO copy, `runs/eco_rtl.rst` |
+| re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate cases of the ECO (`fullbuffer`, `longtail`, `dense`, `lagchunk`); `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy, `runs/eco_rtl.rst` |
 | bench | every run passes | ECO copy: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 99.79% of lines and 99.55% of branches (top), 99.76% and 99.49% (partition); mutants 30 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | signoff bench, coverage and mutants on commit 770e951, mutants and bench on commit 521c35f, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 39,958 routed with trees, repair and hold buffers (fill excluded) | own SLVT check on run R2 |
@@ -117,8 +117,12 @@ Closed:
   the second chunk limit with the engines' lag and the line-pace rule, and
   the merge at one link word a cycle, each with a test that fails on the
   frozen RTL and passes on the copy (`runs/eco_rtl.rst`).
-- The specification's band of line starts at the link, from which every link
-  reading now gives its resolution.
+- The specification's band of line starts at the link (the chunk before,
+  the fill of the line's first rate-buffer word and the wait in the link
+  crossing), from which every link reading gives its resolution. Over the
+  workload's six-line windows it is 40.2 Mpixel/s, so a link reading bounds
+  a loss to a few percent; the rate testbench's lost-cycle count shows that
+  none is lost.
 
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
