@@ -51,7 +51,7 @@ ci-bench: eco-src
 	set -e; for config in $(filter-out %.limits.toml %_eco.toml,$(wildcard signoff/*.toml)); do \
 	  signoff run $$config --only lock,design,bench; \
 	done
-	cd $(ECO_DIR) && NUM_CORES=$(NUM_CORES) tests/unit/run_rate.sh workload cases_a rate_chunk rate_tail rate_dense rate_lag
+	cd $(ECO_DIR) && NUM_CORES=$(NUM_CORES) tests/unit/run_rate.sh workload cases_a rate_chunk rate_tail rate_dense rate_lag rate_short rate_unused rate_burst
 
 # ECO
 # Changes after the RTL freeze are patches on the frozen sources, applied in

@@ -303,10 +303,12 @@ in ``build/eco``.
    * - E11
      - A line of 4-bit groups followed by 150 MMAP groups of 91 to 120 bits
        (2 x 2,304 at ``bpp16`` 128): the decoder pops 16 bits a cycle, 96 a
-       group, and loses about 43 cycles.
+       group, and loses about 35 cycles a line.
      - medium
-     - Not fixed: it needs 32-bit decoder pops (16 more signals an engine).
-     - open
+     - The decoder's rate-buffer client pops 32 bits, up to 192 bits in a
+       group's six cycles (16 more signals an engine).
+     - rate test ``rate_burst``, case ``burst``: 2,430 lost cycles before
+       the fix, none on the ECO copy
    * - E12
      - 300-pixel slices at ``bpp16`` 935 pass the chunk limits but cannot be
        read at one beat a cycle: 464 of 600 cycles lost.
@@ -315,9 +317,9 @@ in ``build/eco``.
      - model self-test on both sides of the rule; no bench case at the
        edge
    * - E13
-     - The 128 new read-data nets land on the two rate-buffer columns of the
-       routing band, about 68% of usable M4 there against the 60% the band
-       was sized for.
+     - The 256 new read-data nets (encoder and decoder) land on the two
+       rate-buffer columns of the routing band, where the band was sized for
+       60% of usable M4.
      - medium
      - To be judged at the top's global route of the ECO copy.
      - open
@@ -327,3 +329,28 @@ in ``build/eco``.
      - low
      - Not taken: the limit is the same for one and two slices.
      - open
+   * - E15
+     - A frame taken in the first core cycles after ``portN_rst_n`` falls
+       is lost: the crossing cleared both pointers on the port side's reset
+       and dropped every word written before the core side saw it.
+     - high
+     - A port reset keeps both pointers. The core side goes on writing, the
+       port side stops reading and, after the release, drops words up to
+       the next first word, so only the frame that the link had begun is
+       cut.
+     - bench test ``port_fall`` (frames offered at each core edge from the
+       fall, 1.6 and 10 ns port clocks): fails before the fix, passes on
+       the ECO copy. The bench now lets a port reset drop only the frame at
+       the head of the link
+   * - E16
+     - A coded line that leaves 53 to 61 beats of its chunk unused costs up
+       to 11 cycles: the fetch popped the chunk to its end before the line's
+       last groups were known, so no early skip could go out and the unused
+       end filled the window.
+     - medium
+     - The pop that ends a chunk waits until the line's last six groups
+       have begun or the read position is within 32 beats of the chunk's
+       end, and then while the early skip can still cut the chunk.
+     - rate tests ``rate_short`` (cases ``shortline``, ``shortone``) and
+       ``rate_unused`` (unused ends of 50 to 64 beats): 1,122, 324 and up
+       to 390 lost cycles before the fix, none on the ECO copy

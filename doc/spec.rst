@@ -163,8 +163,8 @@ The first two need the engines' own signals, which the sign-off testbench
 does not reach, so a second testbench (``tests/unit/rcu_rate_tb.sv``) runs
 the top testbench inside it and counts them, on the workload run, on run
 ``cases_a`` and on the rate runs ``rate_chunk``, ``rate_tail``,
-``rate_dense`` and ``rate_lag`` (three frames each on an always-ready
-625 MHz link).
+``rate_dense``, ``rate_lag``, ``rate_short``, ``rate_unused`` and
+``rate_burst`` (three frames each on an always-ready 625 MHz link).
 
 Full load is two ports in re-encode and two in passthrough, every stream at
 its full rate. Idle load is all four ports in passthrough.
@@ -476,8 +476,8 @@ checks; otherwise it is passed through and the status register says why:
   ``qp_init <= qp_max <= 7``, ``mppf_bits`` from 1 to 7, ``G * F <= 8 * chunk_bytes``,
   ``slice_width * bpp16 <= 16 * 18,432``,
   ``4 * ceil(chunk_bytes / 8) <= 1,086 + floor(G / 8)`` (the chunk limits
-  below) and ``4 * ceil(chunk_bytes / 8) <= 6 * G`` (a line's beats are read
-  at one a cycle within its 6G cycles);
+  below) and ``4 * ceil(chunk_bytes / 8) <= 6 * G`` (at most one beat a cycle
+  over the line's 6G cycles, half of what the decoder can read);
 - target: the same geometry as the source (all four geometry registers
   equal), ``convert_rgb`` = 1, the same ``qp`` and ``F`` rules, and
   ``bpp16`` lower than the source's.
