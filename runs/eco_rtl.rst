@@ -154,3 +154,93 @@ Not done or not met
   port's instance at the top would not be caught.
 - Gate-level simulation, equivalence, crossings, timing and everything on a
   layout have not run on the copy.
+
+Second round: port reset, unused chunk ends and costly runs
+-----------------------------------------------------------
+
+Checking the patched copy at its ports found three more faults, and a
+reading of the link rate found that the band of line starts left out two
+terms. They are in the same patch.
+
+- Port reset. The switch takes frames on the crossing's up flag, which
+  reaches core_clk two to three core cycles (and up to eight on a 10 ns
+  port, through the port side's synchronous clear) after the port side has
+  gone down. The crossing then cleared both pointers and dropped the words
+  of any frame taken meanwhile. A port reset now leaves both pointers
+  alone: they follow the core reset only, through a new pairing flag
+  (``port_paired``, synchronized into core_clk beside ``port_up``). The core
+  side keeps writing while there is room, and the port side, after the
+  release, reads on from where it stopped and drops words up to the next
+  first word, so only the frame that the link had begun is cut.
+- Unused chunk ends of 53 to 61 beats. When a chunk's end lay within the
+  decoder's 64-beat window before the line's last six groups began, the
+  fetch popped the chunk to its end, no early skip could go out, and the
+  unused end took the window's places from the next chunk. The pop that
+  ends a chunk now waits until those groups have begun or the read
+  position is within 32 beats of the chunk's end, and then while the early
+  skip can still cut the chunk.
+- Runs of groups above 96 bits. The decoder's client popped 16 bits a
+  cycle, 96 in a group's six cycles, and its 63 beats ahead covered 1,008
+  bits of excess. Every rate-buffer pop now takes 32 bits (the pool slice's
+  pop-width parameter is gone), so a decoder reads up to 192 bits a group;
+  ``rb_dec_rdata`` widens to 32 bits an engine, 128 more nets at the top.
+- Band of line starts. The merge starts a line once the encoder has
+  completed the line's first 64-bit rate-buffer word (one to 16 groups), and
+  a word may wait behind 15 others in the link crossing. The band in
+  "Rates" now takes both terms, and the bench prints it.
+
+The tests were written from the fault reports against the previous patch,
+and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - previous patch
+     - this patch
+   * - ``port_fall`` (one-word frames offered at each core edge from a port
+       reset's fall, falls 0.10 to 1.15 ns after an edge, 1.6 and 10 ns
+       port clocks)
+     - fails, 61 errors; on 10 ns ports frames taken at edges 1 to 8 lost
+     - 20 of 20 frames on every link at every phase
+   * - ``rate_short``, cases ``shortline`` (2 x 158, ``bpp16`` 112 to 84,
+       flat, MMAP) and ``shortone`` (one 237-pixel slice a line, 90)
+     - 1,122 and 324 lost cycles, 773.3 Mpixel/s at the link
+     - no lost cycle; 318.0 and 474.0 core cycles a line
+   * - ``rate_unused``, cases ``unused50`` to ``unused64`` (unused ends of
+       50 to 64 beats)
+     - 30 to 390 lost cycles on ends of 53 to 61 beats
+     - no lost cycle on any
+   * - ``rate_burst``, case ``burst`` (2 x 2,304 at ``bpp16`` 128, 616
+       copied groups then 152 groups of 88 to 120 bits, MMAP only)
+     - 2,430 lost cycles, 4,642 core cycles a line
+     - no lost cycle, 4,608.0 core cycles a line
+   * - workload, ``cases_a`` and the four earlier rate runs
+     - pass
+     - pass, no lost cycle; workload 800.0 Mpixel/s at the link with a
+       band of 144.70 ns and a resolution of 40.19 (was 4.10 ns and 1.14)
+   * - signoff bench, top / partition
+     - 20 of 21 (the run that holds ``port_fall``)
+     - 21 of 21 / 16 of 16
+   * - unit benches: pool, partition, decoder
+     - pass
+     - pass, with 32-bit decoder pops (decoder cases as before, 22 cycles
+       lost at the line starts of the 3-pixel case ``w3`` as before)
+
+The bench also changed in three ways. Link rates count coded pixels,
+``3 * ceil(W / 3)`` a slice, as "Rates" says; a one-slice case is held to
+one engine's half rate; and a port reset may drop only the frame at the
+head of the link when it falls, where any frame taken before its release
+was allowed before (which is why ``sweep`` and ``reset`` had not caught the
+loss). Every bench run passes under the stricter rule.
+
+Runs: rate testbench on the copy of commit 5614a18 (``run_rate.sh`` with
+all nine runs, 3 threads), signoff ``--only lock,design,bench`` of both
+configurations on the same copy (``bench_top_v4``, ``bench_port_v4``),
+unit benches in a scratch copy of the same sources.
+
+Not done in this round: the case ``shortone`` uses bpp16 90 where the
+report had 94, since ``RCU_ENGINES`` = 1 cannot be built by the bench; it
+is one slice a line on the two-engine build, where engine 0 runs alone.
+The check ``4 * ceil(chunk_bytes / 8) <= 6 * G`` stays, now at half what
+the decoder can read.

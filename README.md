@@ -19,16 +19,18 @@ The design is **not** signed off. The RTL is frozen at commit 8a572b6, and
 the design of record is that RTL with the ECO patch
 `eco/resets_and_rates.patch`, which make applies to a copy of the project in
 `build/eco` (`runs/eco_rtl.rst`). The patch keeps every frame taken after a
-reset, serves ring messages from the first ring edge after a reset, drops a
-stray ring data flit, and brings four rate cases to 800 Mpixel/s with no
-lost engine cycle (early decoder skip, a second chunk limit with the
-engines' lag, 32-bit encoder rate-buffer pops so that the output merge
-writes a link word every cycle). On the copy the bench passes (21 of 21 at
-the top, 16 of 16 through the partitions), with coverage and mutants, and
-the rate testbench passes. The copy's partition is routed with 0
-violations (`runs/eco_layout.rst`); its ECO stage, views and signoff run,
-the routed top and the hub arrival on it are the next work. The top has
-reached its tree stage with setup met on interim partition views.
+reset (a port reset cuts only the frame that the link had begun), serves
+ring messages from the first ring edge after a reset, drops a stray ring
+data flit, and brings seven rate runs to 800 Mpixel/s with no lost engine
+cycle (early decoder skip that a chunk's unused end can no longer block, a
+second chunk limit with the engines' lag, 32-bit rate-buffer pops for the
+decoders and encoders). On the copy the bench passes (21 of 21 at the top,
+16 of 16 through the partitions) and the rate testbench passes; coverage
+passes at the top, and mutants have not run on the latest patch. The
+copy's partition of the latest patch is in detailed routing, and the top
+has reached its tree stage on interim partition views with setup met
+(`runs/eco_layout.rst`); the partition's ECO stage, views and signoff run,
+the routed top and the hub arrival on it are the next work.
 
 The layout figures below are those of the frozen design, whose levels were
 laid out and judged before the ECO:
@@ -64,8 +66,8 @@ typical-only views are estimates.
 | target | specification | measured | from |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | ECO copy: partition routed with 0 violations and top at its tree stage (`runs/eco_layout.rst`), neither judged beyond its RTL checks. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
-| re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate cases of the ECO (`fullbuffer`, `longtail`, `dense`, `lagchunk`); `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy, `runs/eco_rtl.rst` |
-| bench | every run passes | ECO copy: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 99.79% of lines and 99.55% of branches (top), 99.76% and 99.49% (partition); mutants 30 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | signoff bench, coverage and mutants on commit 770e951, mutants and bench on commit 521c35f, `runs/eco_rtl.rst` |
+| re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
+| bench | every run passes | ECO copy of commit 5614a18: 21 of 21 items at the top, 16 of 16 through the partitions, top coverage 3 of 3 items; mutants and the partition's coverage not yet run on it. Previous patch: coverage 99.79% of lines and 99.55% of branches (top), 99.76% and 99.49% (partition); mutants 30 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | signoff bench_top_v4, bench_port_v4 and fn_top_v4 (mutants stopped by the out-of-memory handler beside the partition's route); earlier commits 770e951 and 521c35f, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 39,958 routed with trees, repair and hold buffers (fill excluded) | own SLVT check on run R2 |
 | partition setup and hold | 0 at SS and FF, both modes | setup +4.4 ps, hold +2.3 ps | so_p3e_rec |
@@ -128,16 +130,15 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 
 - The ECO copy has not been laid out to the end, so neither level of the
   design of record is signed off; the frozen levels' layout figures above do
-  not carry over. The top's routing band takes 128 more read-data nets,
+  not carry over. The top's routing band takes 256 more read-data nets,
   which its global route must show it can carry (design review E13).
 - The hub constraints (`constraints/hub/`) move the block's core_clk,
   ring_clk and scan_clk budgets by its reference registers' arrival at the
   corner the hub names; the arrivals in them are estimates from the ECO
   top's tree stage (`runs/eco_layout.rst`), to be measured again on the
   routed top with `make rcu_top-hub-arrival`.
-- The decoder's 16-bit pops lose cycles on a long run of groups above 96
-  bits a group (design review E11); one-slice sets over the second chunk
-  limit are refused though one engine would run them (E14).
+- One-slice sets over the second chunk limit are refused though one engine
+  would run them (design review E14).
 - The band of line starts rests on a measured range (14 to 16 core cycles)
   of the encoder's tail, not a derived one.
 - Five mutants survive on the ECO copy, for which a reading of the RTL,
