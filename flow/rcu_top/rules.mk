@@ -139,3 +139,11 @@ rcu_top-abstract: rcu_top-finish
 $(call results,rcu_top)/rcu_top_%.lib: $(call results,rcu_top)/6_final.odb
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$*
+
+# ROUTING BAND LOAD
+# The band's guide demand against its tracks at the first global route of
+# the tree-stage database, before any repair (design review E13).
+.PHONY: rcu_top-band-usage
+rcu_top-band-usage:
+	$(call orfs,rcu_top) run RUN_SCRIPT=flow/rcu_top/band_usage.tcl RUN_LOG_NAME_STEM=band_usage
+	python3 flow/rcu_top/band_usage.py $(call results,rcu_top)/band_regions.txt $(call results,rcu_top)/band.guide
