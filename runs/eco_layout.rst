@@ -171,3 +171,63 @@ Not done
   ECO configurations passed (coverage 99.79% of lines and 99.55% of
   branches at the top, 99.76% and 99.49% in the partition), and so did the
   rate testbench's six cases.
+
+Second patch
+------------
+
+The patch of commit 8bc4bdb (32-bit decoder pops, the held last pop, the
+link crossing that keeps its pointers over a port reset) changes the
+partition's logic and its pins (``rb_dec_rdata``, 32 bits an engine), so
+both levels were built again from synthesis with the same flows, the
+partition at 10 threads, the top at 3 to 4 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition stage
+     - time
+     - result
+   * - synthesis
+     - 5 min 3 s
+     - 14,897 um2 of cells
+   * - floorplan to global placement
+     - 24 min 23 s (global placement)
+     - 114,661 cells, 60.9% of the core; setup +21.8 ps on the estimate
+   * - clock tree
+     - 20 min 42 s
+     - target 369.4 ps, 596 pad buffers, branch means within -11.0 to
+       +10.7 ps; scan hold -83.0 ps before repair, 8,910 scan and 35
+       functional hold buffers; func setup +6.0 ps, scan hold +15.0 ps
+   * - global route
+     - 22 min 6 s
+     - 0 overflow; M2 63.8%, M3 61.7%, M4 27.8%, M5 25.2%; 846,399 um;
+       482 hold buffers; 129,175 cells, 17,501 um2, 66.7% of the core;
+       setup +10.3 ps, hold +14.0 ps on the flow's estimate
+
+The top, from synthesis to its tree stage on interim views of the
+partition's tree-stage database (``rcu_top-partition-views`` from
+``4_1_cts.odb``): partition pins 249.3 to 250.1 ps, set gates 286.9 ps,
+ring return capture registers 747.0 to 750.8 ps; scan hold -275.7 ps before
+repair, 8,660 scan and 135 functional hold buffers; func setup +0.2 ps and
+scan hold +14.1 ps after repair.
+
+Routing band
+~~~~~~~~~~~~
+
+The top's global route could not run beside the partition's detailed route
+(the router held 36 to 38 GB of the 47), so the band's load was to be read
+by ``make rcu_top-band-usage``: the flow's route preparation, pin access and
+the first global route on the tree-stage database, with the guides held
+against the tracks under the rate-buffer columns. It stopped in the route
+preparation::
+
+   [INFO FLW-0097] net4288: 11 repeaters round the partitions at y 254.7 um
+   [ERROR FLW-0009] no free site for crossing_1813405 near 369.322 99.225
+
+The second line of repeaters that leads a connection round the partitions
+needs a site in the channel between ``u_port1`` and ``u_port2`` (9.6 um
+wide), and ``place_near`` finds none within 30 um of the point along that
+stretch of the channel. The same preparation placed every line on the
+first patch's tree stage. What fills the channel there has not been read;
+the top's global route of this patch stops at the same place until the
+preparation is changed, and design review E13 stays open.

@@ -239,6 +239,21 @@ all nine runs, 3 threads), signoff ``--only lock,design,bench`` of both
 configurations on the same copy (``bench_top_v4``, ``bench_port_v4``),
 unit benches in a scratch copy of the same sources.
 
+Mutants of the top on this patch (run mut_top_v5) left one new survivor:
+the reset of the decoder's last-pop hold stuck active, which holds it off
+and brings back the loss at short flat lines. The sign-off bench only read
+rates at the link on cases without that loss, so the three new rate runs
+now also run in the bench's last run. A scratch copy of the patch with the
+hold tied off fails there: case ``shortline`` reads 778.0 Mpixel/s, below
+800 by more than its resolution of 17.21 (``BENCH FAIL: 1 errors in test
+rate_short``), while ``shortone`` at 396.2 stays within its 5.99. The next
+mutants run (mut_top_v7) passed both bars; its draw did not hold that
+mutant, and its proof of survivors was stopped by the out-of-memory handler
+beside the partition's route, so five survivors stand unproved (the
+merge's descriptor pop, the ring node's ``in_valid``, the decoder's
+``frame_begin``, a bit of ``fetch_lead``'s clear and ``emit || item_take``
+in the encoder's packer).
+
 Not done in this round: the case ``shortone`` uses bpp16 90 where the
 report had 94, since ``RCU_ENGINES`` = 1 cannot be built by the bench; it
 is one slice a line on the two-engine build, where engine 0 runs alone.

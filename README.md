@@ -25,8 +25,8 @@ data flit, and brings seven rate runs to 800 Mpixel/s with no lost engine
 cycle (early decoder skip that a chunk's unused end can no longer block, a
 second chunk limit with the engines' lag, 32-bit rate-buffer pops for the
 decoders and encoders). On the copy the bench passes (21 of 21 at the top,
-16 of 16 through the partitions) and the rate testbench passes; coverage
-passes at the top, and mutants have not run on the latest patch. The
+16 of 16 through the partitions), with coverage and mutants at both
+levels, and the rate testbench passes. The
 copy's partition of the latest patch is in detailed routing, and the top
 has reached its tree stage on interim partition views with setup met
 (`runs/eco_layout.rst`); the partition's ECO stage, views and signoff run,
@@ -67,7 +67,7 @@ typical-only views are estimates.
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | ECO copy: partition routed with 0 violations and top at its tree stage (`runs/eco_layout.rst`), neither judged beyond its RTL checks. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
 | re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
-| bench | every run passes | ECO copy of commit 5614a18: 21 of 21 items at the top, 16 of 16 through the partitions, top coverage 3 of 3 items; mutants and the partition's coverage not yet run on it. Previous patch: coverage 99.79% of lines and 99.55% of branches (top), 99.76% and 99.49% (partition); mutants 30 of 30 and 17 of 20 (top), 30 of 30 and 18 of 20 (partition) | signoff bench_top_v4, bench_port_v4 and fn_top_v4 (mutants stopped by the out-of-memory handler beside the partition's route); earlier commits 770e951 and 521c35f, `runs/eco_rtl.rst` |
+| bench | every run passes | ECO copy of commit 599579c: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 5 survivors unproved, its proof stopped for memory; partition 2 survivors, the quantizer loop's) | signoff mut_top_v7, fn_top_v4 (coverage), fn_port_v7, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 39,958 routed with trees, repair and hold buffers (fill excluded) | own SLVT check on run R2 |
 | partition setup and hold | 0 at SS and FF, both modes | setup +4.4 ps, hold +2.3 ps | so_p3e_rec |
