@@ -114,11 +114,13 @@ Closed:
   both corners loaded, the fast corner lost its clock wire delays and a
   -8.2 ps hold miss read +23.2 ps (`runs/port_eco_swaps.rst`).
 
-- The ECO patch on the RTL: frames kept through resets, ring messages
-  served after resets, the stray data flit dropped, the decoder's early skip,
-  the second chunk limit with the engines' lag and the line-pace rule, and
-  the merge at one link word a cycle, each with a test that fails on the
-  frozen RTL and passes on the copy (`runs/eco_rtl.rst`).
+- The ECO patch on the RTL: frames kept through resets (a port reset cuts
+  only the frame that the link had begun), ring messages served after
+  resets, the stray data flit dropped, the decoder's early skip with the
+  chunk's last pop held for it, the second chunk limit with the engines'
+  lag and the line-pace rule, 32-bit pops for the decoders' rate buffers
+  and the merge at one link word a cycle, each with a test that fails
+  without the fix and passes on the copy (`runs/eco_rtl.rst`).
 - The specification's band of line starts at the link (the chunk before,
   the fill of the line's first rate-buffer word and the wait in the link
   crossing), from which every link reading gives its resolution. Over the
