@@ -203,6 +203,12 @@ partition at 10 threads, the top at 3 to 4 beside it.
      - 0 overflow; M2 63.8%, M3 61.7%, M4 27.8%, M5 25.2%; 846,399 um;
        482 hold buffers; 129,175 cells, 17,501 um2, 66.7% of the core;
        setup +10.3 ps, hold +14.0 ps on the flow's estimate
+   * - detailed route
+     - 3 h 19 min to the stop, peak 38.7 GB
+     - 40,118 / 5,224 / 3,606 / 210 / 75 / 44 / 34 / 34 / 34 violations
+       over 9 passes; the 10th (stubborn tiles) was running when the
+       session's work stopped, so the routed partition, its ECO stage and
+       views are not yet written
 
 The top, from synthesis to its tree stage on interim views of the
 partition's tree-stage database (``rcu_top-partition-views`` from
@@ -228,6 +234,17 @@ The second line of repeaters that leads a connection round the partitions
 needs a site in the channel between ``u_port1`` and ``u_port2`` (9.6 um
 wide), and ``place_near`` finds none within 30 um of the point along that
 stretch of the channel. The same preparation placed every line on the
-first patch's tree stage. What fills the channel there has not been read;
-the top's global route of this patch stops at the same place until the
-preparation is changed, and design review E13 stays open.
+first patch's tree stage. The tree-stage picture below shows few cells in
+that channel, so the cause may lie in its rows or blockages, or in a
+crossing connection that the first patch did not have, rather than in
+crowding; it has not been read. The top's global route of this patch stops
+at the same place until the preparation is changed, and design review E13
+stays open.
+
+.. image:: eco2_top_cts.png
+   :alt: Top of the second patch at its tree stage, interim partition views
+
+The picture (``make rcu_top-image IMAGE_STAGE=4_cts`` in the copy) shows
+the four partitions, the SRAM band above the routing band, and the tree
+stage's cells, most of them hold buffers and clock cells at the SRAM
+columns and along the band.

@@ -390,6 +390,24 @@ estimates.
      - \-
      - \-
      - \-
+   * - `eco_layout`_
+     - rcu_port (second patch)
+     - synthesis to detailed route, stopped converging at this record
+     - +10.3 (global route estimate)
+     - 0
+     - +14.0 at global route; 482 hold buffers
+     - 0 (global route)
+     - 34 after 9 passes (40,118 to 34), a 10th running at the stop
+     - 17,501 um2, 66.7% of the core
+   * - `eco_layout`_
+     - rcu_top (second patch)
+     - tree stage on interim views; band reading stopped by FLW-0009
+     - +0.2 (tree stage)
+     - \-
+     - scan +14.1
+     - \-
+     - \-
+     - \-
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst

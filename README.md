@@ -27,10 +27,13 @@ second chunk limit with the engines' lag, 32-bit rate-buffer pops for the
 decoders and encoders). On the copy the bench passes (21 of 21 at the top,
 16 of 16 through the partitions), with coverage and mutants at both
 levels, and the rate testbench passes. The
-copy's partition of the latest patch is in detailed routing, and the top
-has reached its tree stage on interim partition views with setup met
-(`runs/eco_layout.rst`); the partition's ECO stage, views and signoff run,
-the routed top and the hub arrival on it are the next work.
+copy's partition of the latest patch stood at 34 violations after 9 passes
+of detailed routing when work stopped, and the top has reached its tree
+stage on interim partition views with setup met (`runs/eco_layout.rst`).
+The top's global route of this patch stops in the flow's route preparation
+(FLW-0009, no free site for a repeater in a partition channel). The
+partition's route, ECO stage, views and signoff run, the routed top and the
+hub arrival on it are the next work.
 
 The layout figures below are those of the frozen design, whose levels were
 laid out and judged before the ECO:
@@ -65,7 +68,7 @@ typical-only views are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | ECO copy: partition routed with 0 violations and top at its tree stage (`runs/eco_layout.rst`), neither judged beyond its RTL checks. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | ECO copy (second patch): partition at 34 violations after 9 passes of detailed routing, top at its tree stage (`runs/eco_layout.rst`), neither judged beyond its RTL checks and early runs. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
 | re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
 | bench | every run passes | ECO copy of commit 599579c: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 5 survivors unproved, its proof stopped for memory; partition 2 survivors, the quantizer loop's) | signoff mut_top_v7, fn_top_v4 (coverage), fn_port_v7, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
@@ -133,7 +136,9 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 - The ECO copy has not been laid out to the end, so neither level of the
   design of record is signed off; the frozen levels' layout figures above do
   not carry over. The top's routing band takes 256 more read-data nets,
-  which its global route must show it can carry (design review E13).
+  which its global route must show it can carry (design review E13); that
+  route, and `make rcu_top-band-usage`, stop first in the flow's route
+  preparation (FLW-0009 in the channel between `u_port1` and `u_port2`).
 - The hub constraints (`constraints/hub/`) move the block's core_clk,
   ring_clk and scan_clk budgets by its reference registers' arrival at the
   corner the hub names; the arrivals in them are estimates from the ECO
