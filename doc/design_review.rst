@@ -321,7 +321,10 @@ in ``build/eco``.
        rate-buffer columns of the routing band, where the band was sized for
        60% of usable M4.
      - medium
-     - To be judged at the top's global route of the ECO copy.
+     - To be judged at the top's global route of the ECO copy, which on
+       the second patch stops first in the route preparation (FLW-0009,
+       no free site for a repeater in the channel between ``u_port1`` and
+       ``u_port2``).
      - open
    * - E14
      - One slice a line at 1,536 pixels and ``bpp16`` 192 is refused by the
