@@ -225,10 +225,10 @@ bits ``[e*w +: w]`` of a port of width ``2w``.
      - 1
      - a set is granted to the port
 
-Every partition port is registered at the partition's edge. A decoder's
-rate-buffer client has 51 signals (push, 32 push data, pop, 16 read data,
-clear) and an encoder's 67 (32 read data), so an engine's two clients use
-118, and the skip has no pin of its own.
+Every partition port is registered at the partition's edge. Each
+rate-buffer client has 67 signals (push, 32 push data, pop, 32 read data,
+clear), so an engine's two clients use 134, and the skip has no pin of its
+own.
 
 Pool client behaviour
 ---------------------

@@ -595,7 +595,7 @@ A coded line often ends well before its chunk does. The decoder's rate-buffer
 client then skips the rest of the chunk with one request, which moves the
 read count at the top to the next chunk's first beat. The skip travels on the
 client's existing pins (clear and pop together, the count on the push data),
-so the decoder's client keeps its 51 signals. The encoder's client needs no request of
+so the decoder's client needs no pin for it. The encoder's client needs no request of
 its own. The encoder pushes only a line's coded words and the output merge
 makes the padding itself, as given under ``rcu_out_merge`` below.
 
@@ -1279,14 +1279,16 @@ same outlines and judged by ``signoff/rcu_port_eco.toml`` and
 ``signoff/rcu_top_eco.toml``.
 
 The patch ``eco/resets_and_rates.patch`` is the design of record. It keeps
-every frame that a port takes after a reset, serves ring messages from the
-first ring_clk edge after either reset, drops a data flit that follows no
-header after a ring reset, skips a decoder chunk's unused end early, adds
-the source check's second chunk limit, and widens the encoder rate-buffer
-client's pop to 32 bits. An engine's pool clients then use 230 signals and a
-partition's 460 (462 with the set request and grant), against the 220 and
-440 planned. The top's routing band carries 128 more read-data nets, all of
-them to the two rate-buffer columns.
+every frame that a port takes after a reset (a port reset cuts only the
+frame that the link had begun), serves ring messages from the first
+ring_clk edge after either reset, drops a data flit that follows no header
+after a ring reset, skips a decoder chunk's unused end early and holds the
+chunk's last pop for that skip, adds the source check's second chunk limit,
+and widens both rate-buffer clients' pops to 32 bits. An engine's pool
+clients then use 246 signals and a partition's 492 (494 with the set
+request and grant), against the 220 and 440 planned. The top's routing band
+carries 256 more read-data nets, all of them to the two rate-buffer
+columns.
 
 Modes
 -----
