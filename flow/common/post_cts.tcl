@@ -1,5 +1,6 @@
 # DELAY CHAINS
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -17,6 +18,7 @@ if {[info exists ::env(RCU_SCAN_RESTITCH)] && $::env(RCU_SCAN_RESTITCH) eq "1"} 
   source [file join [file dirname [info script]] scan_restitch.tcl]
   estimate_parasitics -placement
 }
+region_adopt
 detailed_placement
 
 # SCAN-MODE HOLD
@@ -53,6 +55,7 @@ if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq
   }
   repair_timing {*}$scan_args
   utl::info FLW 862 [format "scan hold after repair: %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  region_adopt
   detailed_placement
 }
 
@@ -66,6 +69,7 @@ if {[info exists ::env(RCU_MAX_BUFFER_PERCENT)]} {
   lappend repair_args -max_buffer_percent $::env(RCU_MAX_BUFFER_PERCENT)
 }
 repair_timing_helper {*}$repair_args
+region_adopt
 detailed_placement
 if {[info exists ::env(RCU_SCAN_HOLD_REPAIR)] && $::env(RCU_SCAN_HOLD_REPAIR) eq "1"} {
   set func_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
