@@ -137,19 +137,34 @@ proc place_near {name x y} {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 
+  # Rows under the point come first, nearest first. A point at the end of a
+  # short row (a channel between partitions) may have none under it that
+  # can hold the cell, so the rows that end within reach follow, searched
+  # from their nearest end.
   set rows {}
+  set side_rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] <= $target_x && $target_x + $width <= [$box xMax] && abs([$box yMin] - $target_y) < $reach} {
-      lappend rows [list [expr {abs([$box yMin] - $target_y)}] $row]
+    set dy [expr {abs([$box yMin] - $target_y)}]
+    if {$dy >= $reach || [$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    if {[$box xMin] <= $target_x && $target_x + $width <= [$box xMax]} {
+      lappend rows [list $dy $row $target_x]
+      continue
+    }
+    set start [expr {min(max($target_x, [$box xMin]), [$box xMax] - $width)}]
+    set dx [expr {abs($start - $target_x)}]
+    if {$dx < $reach} {
+      lappend side_rows [list [expr {$dx + $dy}] $row $start]
     }
   }
-  foreach entry [lsort -integer -index 0 $rows] {
-    set row [lindex $entry 1]
+  foreach entry [concat [lsort -integer -index 0 $rows] [lsort -integer -index 0 $side_rows]] {
+    lassign $entry distance row start
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
     set row_y [$box yMin]
-    set first [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+    set first [expr {[$box xMin] + (($start - [$box xMin]) / $site) * $site}]
     for {set step 0} {$step < 400} {incr step} {
       set shift [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
       set cell_x [expr {$first + $shift}]
