@@ -35,12 +35,17 @@ proc region_adopt::free {inst} {
                 && ![[$inst getMaster] isBlock]}]
 }
 
-# A free cell of a clock tree (buffer, inverter, pad or tree load) joins
+# A free cell of a clock tree (gate, buffer, inverter, pad or tree load) joins
 # the group that holds every cell it drives, free tree cells apart, or for
 # a tree load, the group of its driver. Data repeaters stay where they are,
 # since they serve the whole wire.
 proc region_adopt::tree_cell {inst} {
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set net [[$inst findITerm CLK] getNet]
+    return [expr {$net ne "NULL"}]
+  }
+  if {![regexp {^(BUF|INV|HB)} $master]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
@@ -61,9 +66,12 @@ proc region_adopt::follower_group {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set output [$iterm getNet]
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && $input eq "NULL"} {
       set input [$iterm getNet]
     }
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm CLK] getNet]
   }
   set others {}
   if {$output ne "NULL"} {
