@@ -40,7 +40,7 @@ puts $regions "band $partition_top $sram_bottom"
 set die [$block getDieArea]
 puts $regions "die [$die xMin] [$die xMax]"
 foreach column [lsort -unique $columns] {
-  puts $regions "rb_column {*}$column"
+  puts $regions "rb_column [join $column]"
 }
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
