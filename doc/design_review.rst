@@ -321,11 +321,13 @@ in ``build/eco``.
        rate-buffer columns of the routing band, where the band was sized for
        60% of usable M4.
      - medium
-     - To be judged at the top's global route of the ECO copy, which on
-       the second patch stops first in the route preparation (FLW-0009,
-       no free site for a repeater in the channel between ``u_port1`` and
-       ``u_port2``).
-     - open
+     - None needed: at the first global route of the second patch's top
+       (tree stage, interim partition views) the guides take 47.8% of M4,
+       39.5% of M6 and 43.9% of M2 under the rate-buffer columns, and 23.1%
+       of M4 over the whole band.
+     - ``make rcu_top-band-usage`` on the ECO copy; the overflow of the
+       top's own global route with the final partition views is still to
+       be read
    * - E14
      - One slice a line at 1,536 pixels and ``bpp16`` 192 is refused by the
        second chunk limit, though one engine alone would run it.

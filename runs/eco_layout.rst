@@ -230,16 +230,60 @@ preparation::
    [INFO FLW-0097] net4288: 11 repeaters round the partitions at y 254.7 um
    [ERROR FLW-0009] no free site for crossing_1813405 near 369.322 99.225
 
-The second line of repeaters that leads a connection round the partitions
-needs a site in the channel between ``u_port1`` and ``u_port2`` (9.6 um
-wide), and ``place_near`` finds none within 30 um of the point along that
-stretch of the channel. The same preparation placed every line on the
-first patch's tree stage. The tree-stage picture below shows few cells in
-that channel, so the cause may lie in its rows or blockages, or in a
-crossing connection that the first patch did not have, rather than in
-crowding; it has not been read. The top's global route of this patch stops
-at the same place until the preparation is changed, and design review E13
-stays open.
+The second line of repeaters led a connection from a driver in the
+channel between ``u_port1`` and ``u_port2`` (9.6 um wide). Its first point
+was the driver's own x, 369.32 um, and the channel's row segments end at
+369.74 um, so no row under the point could hold a BUFx8 (0.65 um) and
+``place_near`` rejected every one of them; the rows of the channel were
+nearly empty. ``place_near`` now falls back to the rows that end within
+reach of the point, searched from their nearest end, once the rows under
+the point have no free site (commit 5b5a6d2). The rows under the point
+are tried first and in the same order as before, so every cell that the
+old search placed is placed where it was. The repeater now stands at
+(367.79, 99.09) um.
+
+With that change the preparation led both connections round the
+partitions and the first global route ran. ``band_usage.py`` then failed
+on the region file, because ``band_usage.tcl`` wrote the rate-buffer
+columns with a literal ``{*}`` (Tcl does not expand it inside a string);
+the script writes plain numbers now, and the whole target was run again.
+The band's guide demand against its tracks at the first global route
+(``make rcu_top-band-usage``, tree stage of the second patch on interim
+views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the band
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - whole band, 227.7 to 273.7 um
+     - 27.3%
+     - 14.0%
+     - 23.1%
+     - 5.5%
+     - 12.5%
+     - 0.7%
+   * - under the four rate-buffer columns
+     - 43.9%
+     - 30.8%
+     - 47.8%
+     - 11.9%
+     - 39.5%
+     - 1.5%
+
+The 256 new read-data nets of the 32-bit decoder pops therefore leave
+more than half of every layer's tracks free under the rate-buffer
+columns, where the decoders' read data start. The router's report at the
+fifth of its ten congestion iterations named two gcells, both at the
+trunk's centre (x = 381.3 um, y = 258.2 to 259.4 um, 201 against 21
+vertical tracks, on ``clock_trunk_centre_out`` and a set-A register leaf),
+which is the trunk junction that the earlier top routes also met, not the
+read data. The final overflow is read at the top's own global route.
 
 .. image:: eco2_top_cts.png
    :alt: Top of the second patch at its tree stage, interim partition views
