@@ -925,7 +925,11 @@ row and track grid to 162.0 um. With a margin of 1.08 um the die is
 stream and the pool clients; south the link, ``port_clk`` and ``port_rst_n``;
 west the ring input, scan inputs and resets; east the ring output and scan
 outputs. The engines sit in the north half under their pool pins, the link
-crossing at the south edge.
+crossing at the south edge. The crossing is held to a placement region at
+the middle of the south edge, 40% of the core wide and tall enough for its
+cells at 40% density. The clock gates, tree buffers, balance pads and hold
+buffers that the tree stage adds for the crossing join the region, so that
+they do not crowd the rows just above it.
 
 The top ``rcu_top`` is M1 to M7, 731.92 x 365.76 um (2.00:1, die_area_um2
 267,707 against the goal of 270,000). Its width is the partition row (four
