@@ -259,3 +259,56 @@ report had 94, since ``RCU_ENGINES`` = 1 cannot be built by the bench; it
 is one slice a line on the two-engine build, where engine 0 runs alone.
 The check ``4 * ceil(chunk_bytes / 8) <= 6 * G`` stays, now at half what
 the decoder can read.
+
+Survivors of the second patch
+-----------------------------
+
+The top's mutants ran again with memory to spare (``signoff run
+signoff/rcu_top_eco.toml --only mutants``, run mut_top_v8, 931 s): 30 of
+30 caught in the full draw, 17 of 20 in the control draw with 3 proved
+equivalent (the decoder's ``frame_begin``, a bit of ``fetch_lead``'s clear
+and ``emit || item_take`` in the encoder's packer, three of the five that
+mut_top_v7 left unproved). Three survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why the bench does not see it
+   * - 101, ``u_port3.u_out_merge``: ``desc_pop`` stuck at 0 in the logic
+       of ``word_number``
+     - ``word_number`` is not set to 1 at a descriptor pop
+     - It is 1 already whenever the merge is idle: reset sets it, a
+       frame's last chunk sets it on the edge that raises ``finishing``,
+       after which ``pop_now`` (which needs ``!finishing`` and
+       ``reencode``) cannot move it, and a descriptor pop happens only
+       while idle. A probe in a scratch copy saw up to 425 pops a run on
+       port 3, none with ``word_number`` other than 1.
+   * - 109, ``u_port3.u_ring_node``: ``in_valid`` stuck at 1 in
+       ``in_valid && !in_first`` (``write_now``)
+     - a register write on a cycle with no flit, while a write message is
+       open
+     - Port 3's ring inputs are port 2's output registers, which change
+       ``ring_out_first`` only with a flit and are cleared by the same
+       synchronized reset, so ``open`` always equals the ``in_first`` of
+       the cycle before and a cycle with ``open`` high and ``in_first``
+       low and no flit cannot occur. A probe counted up to 487,438 cycles
+       of port 3 without one.
+   * - 111, ``u_port1`` engine 0 decoder: bit 14 of ``lines_left``'s next
+       value inverted
+     - the line count reads with bit 14 flipped on every other cycle
+     - At a frame's end the decoder leaves its run up to a cycle late,
+       which the engine's busy signal hides behind the encoder (at least
+       16 cycles later). The count goes wrong only in frames of more than
+       16,384 lines, which the picture parameters allow (``pic_height``
+       has 16 bits), but such a frame takes 15 to 30 s of simulation
+       alone, and the bench's runs must stay under 40 s together.
+
+The first two are arguments from the RTL with probe counts, not proofs.
+The third is a gap of the bench: no run has a frame taller than 16,384
+lines. The wider forms of 101 and 111 (the whole descriptor-pop branch off,
+or only the value loaded at ``run_begin`` flipped) were applied in the
+scratch copy and are caught by ``pool`` and ``cases_b``, and by
+``workload``, ``cases_a`` and ``switch``. All 12 runs of the bench pass on
+the unchanged copy.
