@@ -210,6 +210,80 @@ partition at 10 threads, the top at 3 to 4 beside it.
        session's work stopped, so the routed partition, its ECO stage and
        views are not yet written
 
+The partition's route then ran again from the tree stage (below), so the
+route above gave no database.
+
+Rows above the link crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's report after its fifth pass (``5_route_drc.rpt-5.rpt``) put
+every one of its 75 markers in one spot of about 7 x 4 um, at x = 84 to
+91 um and y = 10.8 to 14.8 um: shorts, metal spacing and end-of-line rules
+on M2 to M4 between port-clock tree nets (``clock_pad_10_net``,
+``clock_pad_20_net``, ``clknet_0__109083_``) and signal nets. That is the
+middle of the south edge, just above the link crossing's placement region
+(x = 49.7 to 114.5 um, y = 1.1 to 10.0 um). Cell area by 4 x 2 um bins
+over x = 70 to 106 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - placement
+     - tree stage, before
+     - tree stage, now
+   * - y = 14 to 16 um
+     - 23 to 76%
+     - 33 to 93%
+     - 32 to 79%
+   * - y = 12 to 14 um
+     - 61 to 82%
+     - 80 to 106%
+     - 53 to 102%
+   * - y = 10 to 12 um
+     - 59 to 73%
+     - 86 to 98%
+     - 43 to 87%
+
+The tree stage had added 512 cells (56.2 um2) to those rows: 286 hold
+buffers, 83 balance pads, 89 tree buffers and 53 tree loads. They start
+beside the pins they serve, inside the region, and the legalizer keeps every
+cell that is not a member out of a region, so it pushed them onto the
+first rows above it. The first patch's route had the same crowding there
+and converged; this one did not.
+
+``flow/common/regions.tcl`` now lets such cells join the region's group
+before each legalization of the tree stage: any free cell whose centre lies
+inside the region, and any clock gate, tree buffer, pad or tree load within
+6 um of it whose every sink is a member (commits cc2e4b4 and f9a1116). Data
+repeaters are left out, since a first version of the rule took 46 of
+them up to 75 um from their wires. The tree stage added 447 members (152
+tree cells, 81 pads, then 214 cells after the chain restitch and the hold
+repairs), and its
+new cells on the rows above the region fell to 192 (15.4 um2, 181 of them
+hold buffers from outside the region).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition stage, third run
+     - time
+     - result
+   * - clock tree
+     - 17 min 54 s
+     - target 369.4 ps, 594 pad buffers, branch means within -11.0 to
+       +10.7 ps; scan hold -83.1 ps before repair, 8,885 scan and 38
+       functional hold buffers; func setup +6.0 ps, scan hold +15.0 ps
+   * - global route
+     - 19 min 46 s
+     - 0 overflow; M2 63.4%, M3 61.3%, M4 27.0%, M5 25.1%; 837,359 um;
+       495 hold buffers; 129,153 cells, 17,498 um2, 66.7% of the core;
+       setup +12.2 ps, hold +13.9 ps on the flow's estimate
+   * - detailed route
+     - 2 h 0 min 53 s, peak 38.9 GB, 10 threads
+     - 39,450 / 4,447 / 3,104 / 133 / 8 / 8 / 0 violations over 7 passes;
+       622,473 um, 1,282,632 vias
+
 The top, from synthesis to its tree stage on interim views of the
 partition's tree-stage database (``rcu_top-partition-views`` from
 ``4_1_cts.odb``): partition pins 249.3 to 250.1 ps, set gates 286.9 ps,
