@@ -284,6 +284,24 @@ hold buffers from outside the region).
      - 39,450 / 4,447 / 3,104 / 133 / 8 / 8 / 0 violations over 7 passes;
        622,473 um, 1,282,632 vias
 
+The ECO stage on the routed partition (``flow/common/eco.tcl`` on its
+extracted parasitics) found no detailed-route violation and took scan hold
+with threshold swaps alone, so it needed no new cell and no route::
+
+   [INFO FLW-0877] eco: 399 scan-mode swaps, 0 of them undone for functional setup
+   [INFO FLW-0878] eco: 397 cells on a slower threshold
+   [INFO FLW-0879] eco: round of new cells not needed
+   [INFO FLW-0857] eco scan after the round: setup 1157.3 ps, hold 4.4 ps
+   [INFO FLW-0858] eco func after the round: setup 7.3 ps, hold 4.4 ps
+
+The swap rounds print the scan mode's setup as -5,560.7 to -5,536.2 ps,
+and the reading after the round, on the same constraints and parasitics
+and with no cell changed in between, +1,157.3 ps. The difference has not
+been traced; signoff's slack check on the routed partition judges it. The final report
+reads setup +4.4 ps and hold +8.5 ps (functional, SS, 129,153 cells,
+17,498 um2). Fill, GDS and the three timing views followed
+(``make eco-rcu_port-abstract``, finished at 16:18 after a start at 12:49).
+
 The top, from synthesis to its tree stage on interim views of the
 partition's tree-stage database (``rcu_top-partition-views`` from
 ``4_1_cts.odb``): partition pins 249.3 to 250.1 ps, set gates 286.9 ps,

@@ -408,6 +408,25 @@ estimates.
      - \-
      - \-
      - \-
+   * - `eco_layout`_
+     - rcu_port (second patch, third run)
+     - tree stage again (cells join the link crossing's region) to final
+       database, ECO stage and views
+     - +7.3 (ECO stage, extracted parasitics); scan +1,157.3
+     - 0
+     - +4.4 (both modes); 397 cells on slower thresholds for scan hold
+     - 0 (global route)
+     - 0 after 7 passes (39,450 to 0)
+     - 129,153 cells, 17,498 um2, 66.7% of the core
+   * - `eco_layout`_
+     - rcu_top (second patch)
+     - band reading; global route on interim partition views
+     - +3.2 (global route estimate); scan +58.6
+     - 0
+     - +13.9; scan +7.8; 653 hold buffers
+     - none left (no congestion warning)
+     - \-
+     - 62,391 cells
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst
