@@ -302,6 +302,13 @@ reads setup +4.4 ps and hold +8.5 ps (functional, SS, 129,153 cells,
 17,498 um2). Fill, GDS and the three timing views followed
 (``make eco-rcu_port-abstract``, finished at 16:18 after a start at 12:49).
 
+.. image:: eco3_port_routed.png
+   :alt: Routed partition of the second patch, third run
+
+The routed partition (``IMAGE_GDS`` of the copy's ``6_final.gds`` through
+``flow/rcu_port/image.py``): the pool pins and engines along the north
+edge, the link crossing and ``port_clk`` at the middle of the south edge.
+
 The top, from synthesis to its tree stage on interim views of the
 partition's tree-stage database (``rcu_top-partition-views`` from
 ``4_1_cts.odb``): partition pins 249.3 to 250.1 ps, set gates 286.9 ps,
