@@ -26,14 +26,15 @@ cycle (early decoder skip that a chunk's unused end can no longer block, a
 second chunk limit with the engines' lag, 32-bit rate-buffer pops for the
 decoders and encoders). On the copy the bench passes (21 of 21 at the top,
 16 of 16 through the partitions), with coverage and mutants at both
-levels, and the rate testbench passes. The
-copy's partition of the latest patch stood at 34 violations after 9 passes
-of detailed routing when work stopped, and the top has reached its tree
-stage on interim partition views with setup met (`runs/eco_layout.rst`).
-The top's global route of this patch stops in the flow's route preparation
-(FLW-0009, no free site for a repeater in a partition channel). The
-partition's route, ECO stage, views and signoff run, the routed top and the
-hub arrival on it are the next work.
+levels, and the rate testbench passes. The copy's partition is laid out
+and signed off: SIGNOFF PASS with 28 checks (signoff run rcu_port_eco,
+flows of commit f9a1116, setup +8.0 ps at SS, hold +4.4 ps at FF), after a
+detailed route clean in 7 passes once the tree stage's cells for the link
+crossing were kept inside its placement region (`runs/eco_layout.rst`).
+The copy's top has been routed (detailed route clean in 5 passes) against
+interim views of the partition's tree stage, and its ECO stage runs on the
+final views; it has not been judged by signoff, and the hub arrival on it
+is not yet measured. Until it is, the design of record is not signed off.
 
 The layout figures below are those of the frozen design, whose levels were
 laid out and judged before the ECO:
@@ -68,12 +69,12 @@ typical-only views are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | ECO copy (second patch): partition at 34 violations after 9 passes of detailed routing, top at its tree stage (`runs/eco_layout.rst`), neither judged beyond its RTL checks and early runs. Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs so_p3e_rec and so_top_r2, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | ECO copy (second patch): rcu_port_eco SIGNOFF PASS (28 checks); the top routed, its ECO stage and signoff run not finished (`runs/eco_layout.rst`). Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs rcu_port_eco (flows of commit f9a1116), so_p3e_rec and so_top_r2, `runs/signoff.csv` |
 | re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
-| bench | every run passes | ECO copy of commit 599579c: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 5 survivors unproved, its proof stopped for memory; partition 2 survivors, the quantizer loop's) | signoff mut_top_v7, fn_top_v4 (coverage), fn_port_v7, `runs/eco_rtl.rst` |
+| bench | every run passes | ECO copy of commit 599579c: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 30 of 30 and 17 of 20 with 3 proved equivalent, 3 survivors that the bench cannot reach, listed; partition 100% and 90% of the control draw) | signoff mut_top_v8, fn_top_v4 (coverage), rcu_port_eco, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 39,958 routed with trees, repair and hold buffers (fill excluded) | own SLVT check on run R2 |
-| partition setup and hold | 0 at SS and FF, both modes | setup +4.4 ps, hold +2.3 ps | so_p3e_rec |
+| partition setup and hold | 0 at SS and FF, both modes | ECO copy: setup +8.0 ps (func, SS), hold +4.4 ps (FF), scan setup +1,158 ps; frozen: setup +4.4 ps, hold +2.3 ps | rcu_port_eco, so_p3e_rec |
 | top setup and hold | 0 at SS and FF, both modes | slack passes 39 of 39 items, setup +3.7 ps, hold +10.4 ps; the ECO's own reading func setup +5.3 ps, scan setup +5.1 ps, hold +10.4 ps in both modes | so_top_r2, `runs/top_route6.rst` |
 | flat timing across the hierarchy | 0 | func passes (setup +9.8 ps, hold +2.3 ps); scan fails: setup -154.3 ps from `scan_en` to partition 3's farthest scan-enable pins (2.7 ns of distribution at the top and 3.3 ns inside the partition after the 5 ns budget, counted from the flat design's mean arrival), hold -18.5 ps at `u_port1`'s link synchronizers (scan_clk through the port clock mux at 793.4 ps and through the core trunk at 982.9 ps at FF) | `make check-flat_timing` on R2 and p3e |
 | slew, capacitance, fanout | kit limits | partition 19 of 19 and top 13 of 13 electrical items pass | so_p3e_rec, so_top_r2 |
@@ -107,7 +108,8 @@ Closed:
 - Constraints of both levels in both modes; flows with own floorplan, pin,
   grid, scan, clock-tree and ECO scripts; the project's own checks in
   `checks/`.
-- The partition is signed off (SIGNOFF PASS).
+- The partition is signed off (SIGNOFF PASS), the frozen one and the ECO
+  copy's (run rcu_port_eco, 28 checks).
 - The top on the 2:1 outline: timing in both modes at every corner,
   electrical limits, routing, the power grid's static drop and the
   floorplan targets, which were open on run F, pass on R2.
@@ -133,12 +135,13 @@ Closed:
 
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
-- The ECO copy has not been laid out to the end, so neither level of the
-  design of record is signed off; the frozen levels' layout figures above do
-  not carry over. The top's routing band takes 256 more read-data nets,
-  which its global route must show it can carry (design review E13); that
-  route, and `make rcu_top-band-usage`, stop first in the flow's route
-  preparation (FLW-0009 in the channel between `u_port1` and `u_port2`).
+- The ECO copy's top is routed but not signed off, so the design of record
+  is not signed off; the frozen top's layout figures above do not carry
+  over. Its route ran against interim views of the partition's tree stage
+  (the final views came later in the same run), and its ECO stage and
+  signoff run use the final views. The routing band carries the 256 new
+  read-data nets at the first global route (47.8% of M4 under the
+  rate-buffer columns, design review E13).
 - The hub constraints (`constraints/hub/`) move the block's core_clk,
   ring_clk and scan_clk budgets by its reference registers' arrival at the
   corner the hub names; the arrivals in them are estimates from the ECO
@@ -148,8 +151,11 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   would run them (design review E14).
 - The band of line starts rests on a measured range (14 to 16 core cycles)
   of the encoder's tail, not a derived one.
-- Five mutants survive on the ECO copy, for which a reading of the RTL,
-  not a proof, finds no reaching test (`runs/eco_rtl.rst`).
+- Three top mutants survive on the ECO copy (mut_top_v8): two that an
+  argument from the RTL, not a proof, finds unobservable, and one in the
+  decoder's line count that shows only in frames of more than 16,384
+  lines, which no bench run has within the bench's time limit
+  (`runs/eco_rtl.rst`).
 
 - The top's clocks check: port-register skew 110.4 ps at SS, the earliest
   register on the control-register branch of stream 3's distribution at
@@ -204,10 +210,10 @@ views (GDS, LEF, Liberty, netlists, SPEF and the hub SDC of
 `constraints/hub/`) into `build/handoff` with a manifest; with
 `HANDOFF_ABSTRACTS=` it takes the views already built instead of running
 the abstract targets again. The ECO
-stages and the views run again only when older than their inputs. The
-partition's route ran with `NUM_CORES=12` and the top's with 8 (detailed
-route 12); the Makefile's default of 4 gives the same flow, with a
-partition detailed route of several hours.
+stages and the views run again only when older than their inputs. The ECO
+copy's partition ran with `NUM_CORES=10` and its top with 4 to global route
+and 10 from detailed route on; the Makefile's default of 4 gives the same
+flow, with a partition detailed route of several hours.
 
 Tools needed: `signoff` (the project's sign-off), OpenROAD-flow-scripts with
 the asap7 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD,
