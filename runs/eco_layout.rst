@@ -391,3 +391,87 @@ The picture (``make rcu_top-image IMAGE_STAGE=4_cts`` in the copy) shows
 the four partitions, the SRAM band above the routing band, and the tree
 stage's cells, most of them hold buffers and clock cells at the SRAM
 columns and along the band.
+
+Partition sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rcu_port_eco.toml --record -j 4`` on the third
+run's final database, after ``make eco-frozen-start`` had written the
+frozen netlist that the frozen check starts from (a first attempt stopped
+on ``frozen.start: there is no file``)::
+
+   SIGNOFF PASS rcu_port_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run of the second patch
+     - frozen partition, build p3e
+   * - setup, func, SS
+     - +8.0 ps
+     - +4.4 ps
+   * - hold, func, FF
+     - +4.4 ps
+     - +2.3 ps
+   * - setup, scan, SS
+     - +1,158.0 ps
+     - \-
+   * - port-register skew
+     - 35.8 ps
+     - 44.8 ps
+   * - static drop
+     - 0.36%
+     - 0.46%
+   * - power (workload)
+     - 15.24 mW
+     - \-
+   * - wire
+     - 622,473 um, 1,282,632 vias
+     - 650,867 um
+   * - drc
+     - 0 judged markers on 58 of 289 windows
+     - 0
+   * - coverage, mutants
+     - 99.76% of lines, 99.49% of branches; 100% and 90% (control)
+     - \-
+
+The gate-level bench passed 24 of 24 items in 3,514 s. The run took
+3,727 s in all, its mutants check last.
+
+Top of the second patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's global route ran on its tree stage and the interim views while
+the partition was routing (``make eco-rcu_top-5_1_grt``, 4 threads, 30 min
+11 s, 10.9 GB): both crossing lines placed, 11 repair and 653 hold buffers,
+func setup +3.2 ps and hold +13.9 ps, scan setup +58.6 ps and hold +7.8 ps
+on the route's estimate. The report at the fifth congestion iteration
+named the same two trunk-centre gcells as the band reading, and the route
+ended with no congestion warning.
+
+Once the partition's views existed, ``make`` would have run the top again
+from synthesis, because the top's synthesis depends on the partition's
+Liberty file by date; its canonical netlist was rewritten before the run
+was stopped. The route, fill, ECO stage and finish were therefore run as
+single steps (``rcu_top-do-5_2_route`` and the steps after it), so the top
+of this record is built on interim views up to its global route and on the
+final views from its ECO stage on. A ``make`` from a clean checkout runs
+every top stage on the final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top stage
+     - time
+     - result
+   * - detailed route
+     - 35 min 6 s, 10 threads, peak 19.0 GB
+     - 14,548 / 2,677 / 2,167 / 125 / 0 violations over 5 passes;
+       765,943 um, 436,917 vias
+   * - ECO stage (final partition views, extracted parasitics)
+     - 
+     - 11 cells on slower thresholds for scan hold, 1 on a faster one for
+       setup, 3 hold buffers of one chain taken out and their net routed
+       again (64 to 0 violations); func setup +35.2 ps, hold +11.1 ps;
+       scan setup +31.2 ps, hold +11.1 ps
