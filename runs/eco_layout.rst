@@ -470,7 +470,7 @@ every top stage on the final views.
      - 14,548 / 2,677 / 2,167 / 125 / 0 violations over 5 passes;
        765,943 um, 436,917 vias
    * - ECO stage (final partition views, extracted parasitics)
-     - 
+     - 32 min
      - 11 cells on slower thresholds for scan hold, 1 on a faster one for
        setup, 3 hold buffers of one chain taken out and their net routed
        again (64 to 0 violations); func setup +35.2 ps, hold +11.1 ps;
