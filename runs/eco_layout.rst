@@ -475,3 +475,38 @@ every top stage on the final views.
        setup, 3 hold buffers of one chain taken out and their net routed
        again (64 to 0 violations); func setup +35.2 ps, hold +11.1 ps;
        scan setup +31.2 ps, hold +11.1 ps
+   * - finish
+     - 9 min 5 s, then the GDS merge
+     - ``6_final.odb``, SPEF and ``6_final.gds`` with the final
+       partition's GDS; static drop estimate 0.27%
+
+.. image:: eco3_top_routed.png
+   :alt: Routed top of the second patch with the partitions merged
+
+A part of signoff on this top (``signoff run signoff/rcu_top_eco.toml
+--only slack,clocks,electrical --out build/signoff/top_eco3_timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - 39 of 39 items pass; setup +31.2 ps, hold +11.1 ps
+   * - electrical
+     - 11 of 13: 2 pins over the slew limit at SS in both modes,
+       ``_21475_/A2`` 0.3267 ns and ``_23074_/A2`` 0.3266 ns against 0.32
+   * - clocks
+     - 8 of 13: port-register skew 94.3 ps at SS (9 of 572 registers over
+       62.5 ps, latest ``scan_end_7`` at 660.8 ps against a mean of
+       566.5 ps), 95.2 ps at TT and 98.5 ps at FF; clock slew at TT
+       129.9 ps on 27 of 6,150 pins (``scan_lockup_hop3_7``), the same
+       class of miss as the frozen top's pending row
+
+Not done on the second patch: the top's whole signoff run (drc, bench on
+the netlist, mutants and the rest) and its ``--record``, the two slew
+pins and the clocks items above, the hub arrival on the routed top, the
+own checks across the hierarchy (flat clocks and timing, scan shift,
+four-state, power ratio) and the hand-off. The routing, lvs and ir checks
+of the top were started at the end and had not reported when this record
+was written.
