@@ -427,6 +427,16 @@ estimates.
      - none left (no congestion warning)
      - \-
      - 62,391 cells
+   * - `eco_layout`_
+     - rcu_top (second patch)
+     - detailed route, ECO stage (final partition views), finish and GDS;
+       signoff slack, clocks and electrical only
+     - +31.2 (signoff slack); scan +31.2 (ECO stage)
+     - 0
+     - +11.1 (signoff, both modes)
+     - none left
+     - 0 after 5 passes (14,548 to 0); ECO route 64 to 0
+     - 731.92 x 365.76 um
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst

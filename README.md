@@ -32,9 +32,12 @@ flows of commit f9a1116, setup +8.0 ps at SS, hold +4.4 ps at FF), after a
 detailed route clean in 7 passes once the tree stage's cells for the link
 crossing were kept inside its placement region (`runs/eco_layout.rst`).
 The copy's top has been routed (detailed route clean in 5 passes) against
-interim views of the partition's tree stage, and its ECO stage runs on the
-final views; it has not been judged by signoff, and the hub arrival on it
-is not yet measured. Until it is, the design of record is not signed off.
+interim views of the partition's tree stage, with its ECO stage and finish
+on the final views. A part of signoff on it passes slack (setup +31.2 ps,
+hold +11.1 ps) and fails clocks (port-register skew 94.3 ps at SS, clock
+slew at TT on the lockup latches) and electrical (2 pins at 0.327 ns
+against 0.32); its whole signoff run and the hub arrival on it are not yet
+run, so the design of record is not signed off.
 
 The layout figures below are those of the frozen design, whose levels were
 laid out and judged before the ECO:
@@ -69,7 +72,7 @@ typical-only views are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | ECO copy (second patch): rcu_port_eco SIGNOFF PASS (28 checks); the top routed, its ECO stage and signoff run not finished (`runs/eco_layout.rst`). Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs rcu_port_eco (flows of commit f9a1116), so_p3e_rec and so_top_r2, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | ECO copy (second patch): rcu_port_eco SIGNOFF PASS (28 checks); the top routed, slack passes, clocks and electrical fail (pending rows), its whole signoff run not yet made (`runs/eco_layout.rst`). Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs rcu_port_eco (flows of commit f9a1116), so_p3e_rec and so_top_r2, `runs/signoff.csv` |
 | re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
 | bench | every run passes | ECO copy of commit 599579c: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 30 of 30 and 17 of 20 with 3 proved equivalent, 3 survivors that the bench cannot reach, listed; partition 100% and 90% of the control draw) | signoff mut_top_v8, fn_top_v4 (coverage), rcu_port_eco, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
