@@ -13,7 +13,7 @@ but not bit-compatible with it; no DSC conformance streams are available, so
 conformance with the standard is untested (see the specification's
 conformance section).
 
-![Routed top of the frozen design (run R2) with the four partitions merged, M2 to M7](runs/rcu_top_routed.png)
+![Routed top of the ECO copy (second patch) with the four partitions merged, M2 to M7](runs/eco3_top_routed.png)
 
 The design is **not** signed off. The RTL is frozen at commit 8a572b6, and
 the design of record is that RTL with the ECO patch
