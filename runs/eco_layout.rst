@@ -507,6 +507,7 @@ Not done on the second patch: the top's whole signoff run (drc, bench on
 the netlist, mutants and the rest) and its ``--record``, the two slew
 pins and the clocks items above, the hub arrival on the routed top, the
 own checks across the hierarchy (flat clocks and timing, scan shift,
-four-state, power ratio) and the hand-off. The routing, lvs and ir checks
-of the top were started at the end and had not reported when this record
-was written.
+four-state, power ratio) and the hand-off. Of the routing, lvs and ir checks
+started at the end (``--only routing,lvs,ir --out
+build/signoff/top_eco3_phys``), lvs passed 7 of 7 items in 789 s; routing
+and ir had not reported when this record was written.
