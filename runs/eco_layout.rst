@@ -509,5 +509,5 @@ pins and the clocks items above, the hub arrival on the routed top, the
 own checks across the hierarchy (flat clocks and timing, scan shift,
 four-state, power ratio) and the hand-off. Of the routing, lvs and ir checks
 started at the end (``--only routing,lvs,ir --out
-build/signoff/top_eco3_phys``), lvs passed 7 of 7 items in 789 s; routing
-and ir had not reported when this record was written.
+build/signoff/top_eco3_phys``), lvs passed 7 of 7 items in 789 s, ir 2 of 2
+(static drop 0.40%) and routing 5 of 5 (0 router violations).

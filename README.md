@@ -34,7 +34,7 @@ crossing were kept inside its placement region (`runs/eco_layout.rst`).
 The copy's top has been routed (detailed route clean in 5 passes) against
 interim views of the partition's tree stage, with its ECO stage and finish
 on the final views. A part of signoff on it passes slack (setup +31.2 ps,
-hold +11.1 ps) and fails clocks (port-register skew 94.3 ps at SS, clock
+hold +11.1 ps), routing, lvs and ir (0.40%) and fails clocks (port-register skew 94.3 ps at SS, clock
 slew at TT on the lockup latches) and electrical (2 pins at 0.327 ns
 against 0.32); its whole signoff run and the hub arrival on it are not yet
 run, so the design of record is not signed off.
