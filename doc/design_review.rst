@@ -341,8 +341,7 @@ in ``build/eco``.
      - high
      - A port reset keeps both pointers. The core side goes on writing, the
        port side stops reading and, after the release, drops words up to
-       the next first word, so only the frame that the link had begun is
-       cut.
+       the next first word, so only the frame on the link is cut.
      - bench test ``port_fall`` (frames offered at each core edge from the
        fall, 1.6 and 10 ns port clocks): fails before the fix, passes on
        the ECO copy. The bench now lets a port reset drop only the frame at
@@ -359,3 +358,15 @@ in ``build/eco``.
      - rate tests ``rate_short`` (cases ``shortline``, ``shortone``) and
        ``rate_unused`` (unused ends of 50 to 64 beats): 1,122, 324 and up
        to 390 lost cycles before the fix, none on the ECO copy
+   * - E17
+     - A frame whose first word reaches the port side of the link crossing
+       at the first port_clk edge after ``portN_rst_n`` falls is lost: the
+       output stage read the word at that edge, since ``port_up`` falls
+       only there, while the reset cleared the output registers.
+     - high
+     - The reset holds the output stage's read and discard enables low
+       while it is asserted, so the word waits in the crossing for the
+       release.
+     - bench test ``port_before`` (one-word frames taken 0 to 40 core
+       cycles before the fall on 1.6, 3.33 and 10 ns port clocks): 12
+       frames lost before the fix, none on the ECO copy

@@ -142,9 +142,11 @@ link crossing is up, about three port_clk and six core_clk cycles after the
 release, and holds the following words meanwhile. While ``portN_rst_n`` is
 low, and until the crossing is up after its release, the port takes no new
 frame, so ``strmN_ready`` falls once the port's input registers are full. A
-port reset cuts only the frame that the link had begun. Every other frame
-that the port has taken, including one taken in the core cycles before the
-reset reached the core side, leaves after the release.
+port reset cuts only the frame on the link, the one whose first word
+``portN_tx_valid`` has offered, taken or not, and whose last word the link
+has not taken. Every other frame that the port has taken, including one
+taken in the core cycles before the reset reached the core side and one
+whose words were already in the link crossing, leaves after the release.
 
 Partition ports
 ---------------

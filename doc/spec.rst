@@ -864,10 +864,12 @@ enable, so gated logic is clocked through reset.
        edge.
    * - ``portN_rst_n``
      - 200 ns
-     - clears port N's link side and cuts the frame that the link had
-       begun, whose remaining words the crossing drops after the release.
-       Every other frame that the port has taken, including one taken before
-       the core side saw the reset, is kept and leaves after the release. The port
+     - clears port N's link side and cuts only the frame on the link, the
+       one whose first word ``portN_tx_valid`` has offered, taken or not,
+       and whose last word the link has not taken. The crossing drops that
+       frame's remaining words after the release. Every other frame that the
+       port has taken, including one taken before the core side saw the
+       reset, is kept and leaves after the release. The port
        takes no new frame until its crossing is up again, a few port_clk
        cycles after the release, so its stream waits meanwhile. The port's
        mode and registers are kept.
@@ -888,7 +890,10 @@ pointer, and only when that acknowledgement is back does the core side clear
 its write pointer, so the link never reads a stale entry. A port reset leaves
 both pointers alone. The core side goes on writing while there is room, the
 port side stops reading, and after the release it reads on from where it
-stopped, dropping words up to the next first word. The switch takes no frame
+stopped, dropping words up to the next first word. The reset is asserted
+asynchronously and holds the output stage's read enable low at once, so no
+word leaves the crossing at the port_clk edge where the reset clears the
+output registers. The switch takes no frame
 while the port side is down.
 
 The ring bridge has no handshake. A reset clears its own side's halves of both
@@ -1284,7 +1289,7 @@ same outlines and judged by ``signoff/rcu_port_eco.toml`` and
 
 The patch ``eco/resets_and_rates.patch`` is the design of record. It keeps
 every frame that a port takes after a reset (a port reset cuts only the
-frame that the link had begun), serves ring messages from the first
+frame on the link), serves ring messages from the first
 ring_clk edge after either reset, drops a data flit that follows no header
 after a ring reset, skips a decoder chunk's unused end early and holds the
 chunk's last pop for that skip, adds the source check's second chunk limit,

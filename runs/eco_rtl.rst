@@ -312,3 +312,68 @@ or only the value loaded at ``run_begin`` flipped) were applied in the
 scratch copy and are caught by ``pool`` and ``cases_b``, and by
 ``workload``, ``cases_a`` and ``switch``. All 12 runs of the bench pass on
 the unchanged copy.
+
+Third round: the first port_clk edge of a port reset
+----------------------------------------------------
+
+A one-word frame taken 8 to 28 core cycles before ``portN_rst_n`` falls
+(the span follows the port clock) was lost when its first word reached the
+port side of the link crossing at the first port_clk edge after the fall.
+``rcu_link_cdc`` read the crossing with ``take = load && port_up && !empty
+&& !discard``. The reset is asserted asynchronously, but ``port_up`` is a
+port_clk register that the reset clears only at the next edge, so at that
+edge the stage moved the read pointer while the reset branch of the same
+edge cleared the output registers. The word was neither offered nor kept,
+and ``skip`` then discarded the rest of the frame after the release. The
+same edge lost the first word of a frame behind one whose last word was
+being taken as the reset fell.
+
+The fix holds ``take`` and ``discard`` low while ``port_rst_n`` is low
+(``eco/resets_and_rates.patch``). They are the only port_clk enables of the
+crossing that can move at that edge: the pointer and its Gray copy move
+only on them, the pairing follows the core reset alone, and ``port_up``,
+``skip`` and the output registers are cleared by the reset.
+
+The bench test ``port_before`` runs ports 0, 1 and 2 on 1.6, 3.33 and
+10 ns port clocks at once, in passthrough with the link always ready. For
+each offset from 0 to 40 core cycles each port takes one one-word frame
+at that edge before its reset falls (0.37 ns after a core edge), holds the
+reset for 200 ns and requires every frame on the link, before the fall or
+after the release, except one whose first word was on ``portN_tx_*`` at
+the fall. It fails if no frame was in flight at the fall. It runs after
+``port_fall`` in the same bench run (0.15 s, 16 us simulated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port clock
+     - lost before the fix (offsets)
+     - after the fix
+   * - 1.6 ns
+     - 8, 9
+     - none (29 out before the fall, 10 after the release, 2 cut)
+   * - 3.33 ns
+     - 10, 11
+     - none (23, 12, 6)
+   * - 10 ns
+     - 17 to 23, 25
+     - none (0, 26, 15)
+
+Before the fix the bench run holding the test failed with three ERROR lines
+(``signoff run signoff/rcu_top_eco.toml --only lock,design,bench`` on a
+scratch copy with the old ``rcu_link_cdc``); after it, the same run on the
+ECO copy passed 21 of 21 (``--out build/signoff/eco4_top_bench``).
+
+Noted and left alone:
+
+- The bench's general reset rule (``droppable`` in the bench package) lets
+  a port reset drop whichever frame is first in line at the fall, begun or
+  not, which is why ``sweep_link`` never caught this case.
+- Which offsets lose a frame follows the clock phases of a run. Over 16
+  seeds of the test alone on the old RTL, every port clock lost at least
+  one frame (1 to 2 at 1.6 and 3.33 ns, 7 to 9 at 10 ns).
+- The test does not require a begun frame to be cut. A cut frame that came
+  out whole after the release would count as delivered.
+- The partition's unit testbench (``tests/unit/run_port.sh``, not part of
+  CI) stops on the rate case ``burst``, whose target file is longer than
+  its array; the other 44 cases pass with and without the fix.

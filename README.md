@@ -19,7 +19,7 @@ The design is **not** signed off. The RTL is frozen at commit 8a572b6, and
 the design of record is that RTL with the ECO patch
 `eco/resets_and_rates.patch`, which make applies to a copy of the project in
 `build/eco` (`runs/eco_rtl.rst`). The patch keeps every frame taken after a
-reset (a port reset cuts only the frame that the link had begun), serves
+reset (a port reset cuts only the frame on the link), serves
 ring messages from the first ring edge after a reset, drops a stray ring
 data flit, and brings seven rate runs to 800 Mpixel/s with no lost engine
 cycle (early decoder skip that a chunk's unused end can no longer block, a
@@ -123,7 +123,7 @@ Closed:
   -8.2 ps hold miss read +23.2 ps (`runs/port_eco_swaps.rst`).
 
 - The ECO patch on the RTL: frames kept through resets (a port reset cuts
-  only the frame that the link had begun), ring messages served after
+  only the frame on the link), ring messages served after
   resets, the stray data flit dropped, the decoder's early skip with the
   chunk's last pop held for it, the second chunk limit with the engines'
   lag and the line-pace rule, 32-bit pops for the decoders' rate buffers
