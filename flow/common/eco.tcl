@@ -629,11 +629,14 @@ if {$round_needed} {
   }
   utl::info FLW 882 "eco: [llength $trim] hold buffers taken out, [dict size $trimmed] input nets to route again"
 
-  # Scripted changes, when given, come before the repairs and are counted as
-  # one of them.
+  # Scripted changes, when given (a list of scripts, run in order), come
+  # before the repairs and are counted as one of them. Each runs in a scope
+  # of its own, so that its variables cannot overwrite the round's.
   set repaired 0
   if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
-    source $::env(ECO_EDIT_TCL)
+    foreach edit $::env(ECO_EDIT_TCL) {
+      apply {{script} {source $script}} $edit
+    }
     incr repaired
   }
   if {$scan_repair} {

@@ -116,10 +116,26 @@ rcu_top-routed-image:
 # in both modes, with the nets the repair changed routed again in at most
 # the same 12 passes as the route itself. As at the partition, a stamp
 # keeps the stage from running twice on one route.
+# The round's clock edits (clock_eco.tcl) hang the chain-end flops on the
+# register-tree leaf nearest them, give distant groups of slow clock pins a
+# local buffer, and delay leaves of port registers clocked well ahead of
+# the port registers' mean. Transitions are judged at the slow corner
+# against 55 ps, inside the 60 ps clock limit, and the early leaves are
+# those over 50 ps ahead, brought to within 30 ps of the mean, inside the
+# 62.5 ps port-register window.
+#
+# Its data edits (slew_eco.tcl) put repeaters on nets whose load pins
+# exceed 300 ps at the slow corner, inside the 320 ps Liberty limit, one
+# every 150 um. The partitions' views set no limit on their pins, so long
+# nets into them were left unrepaired by the earlier stages.
+TOP_CLOCK_ECO := 'ECO_EDIT_TCL=flow/rcu_top/clock_eco.tcl flow/rcu_top/slew_eco.tcl' ECO_CLOCK_SLEW=55 \
+	ECO_CLOCK_REACH=40 ECO_PORT_EARLY=50 ECO_PORT_TARGET=30 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
+	ECO_CHAIN_END=scan_end_%d ECO_DATA_SLEW=300 ECO_REPEATER_STEP=150 ECO_REPEATER=BUFx4_ASAP7_75t_R
 TOP_ECO_STAMP := $(call results,rcu_top)/5_4_eco.done
-$(TOP_ECO_STAMP): $(call results,rcu_top)/5_route.sdc flow/common/eco.tcl flow/common/vt_twins.tcl
+$(TOP_ECO_STAMP): $(call results,rcu_top)/5_route.sdc flow/common/eco.tcl flow/common/vt_twins.tcl \
+	  flow/rcu_top/clock_eco.tcl flow/rcu_top/slew_eco.tcl flow/rcu_top/leaf_split.tcl flow/rcu_top/plan.tcl
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12 $(TOP_CLOCK_ECO)
 	touch $@
 .PHONY: rcu_top-final
 rcu_top-final:
