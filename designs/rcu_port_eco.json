@@ -94,7 +94,7 @@
       "+test=reset +cases=build/eco/tests/cases/",
       "+test=minreset +seed=1 +verilator+rand+reset+2 +cases=build/eco/tests/cases/",
       "+test=minreset +seed=2 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/eco/tests/cases/",
-      "+test=sweep,restart,port_fall,ring_restart,ring_stray,rate_short,rate_unused,rate_burst +cases=build/eco/tests/cases/"
+      "+test=sweep,restart,port_fall,port_before,ring_restart,ring_stray,rate_short,rate_unused,rate_burst +cases=build/eco/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

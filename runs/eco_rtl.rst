@@ -377,3 +377,50 @@ Noted and left alone:
 - The partition's unit testbench (``tests/unit/run_port.sh``, not part of
   CI) stops on the rate case ``burst``, whose target file is longer than
   its array; the other 44 cases pass with and without the fix.
+
+The partition's bench now runs ``port_before`` too, in the same run as
+``port_fall`` (``designs/rcu_port_eco.json``); it passes 16 of 16 items
+(``--out build/signoff/eco4_port_bench``).
+
+Mutants of the third patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run ... --only mutants`` on the third patch (runs mut_top_v9 and
+mut_eco4_port) passes both bars at both levels with the same draws as
+before: top 30 of 30 and 17 of 20 (3 proved equivalent), with the three
+survivors listed above; partition 30 of 30 and 18 of 20 (1 proved
+equivalent), with two survivors in engine 0's encoder loop, which were
+in the earlier partition runs too and had not been written down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what changes
+     - why the ports do not show it
+   * - 98, ``rcu_enc_loop``: ``stage[1]`` stuck at 1 as the enable of
+       ``qp_up``
+     - ``qp_up`` loads every cycle instead of in S1, so it follows a new
+       ``qp_max`` between groups and differs in 758 cycles of a run
+     - ``qp_up`` is read only at S5. A group starts only while the loop is
+       idle, so ``q_group`` holds from S1 to S5, and the switch loads a new
+       target set only while every engine is free, so ``qp_max`` holds too.
+       A side-by-side copy in a scratch run differed at 0 of 196,110 S5
+       cycles over all eight loops after reset.
+   * - 101, ``rcu_enc_sample`` (pixel 2, Y): ``stage[2]`` inverted as the
+       enable of ``mmap_k``
+     - ``mmap_k`` loads on every cycle but S2, so it is wrong in S2 and S3
+       of each group (20,071 cycles of a run, 12,641 of them in MMAP mode)
+     - It reaches the loop's ``values`` only, which ``rcu_enc_items``
+       stores only when ``group_valid`` is high, at S5, and groups never
+       overlap. 0 differences at S5 after reset.
+
+A k-induction proof (SymbiYosys, on ``rcu_enc_loop`` alone with both
+copies side by side) shows the copies equal at every S5 for 101 under the
+one assumption that a group starts only while the loop is idle, which is
+the RTL's own start condition. For 98 it needs a second assumption, that
+``qp_max`` holds while a group runs, which rests on the switch and the
+encoder's busy signal, an argument from the RTL and the probe counts, not
+a proof. signoff did not prove either equivalent. No test was
+added, since no input that the specification allows makes either visible
+at the partition's ports; a different mutant draw would stand on its own.
