@@ -207,7 +207,7 @@ partition at 10 threads, the top at 3 to 4 beside it.
      - 3 h 19 min to the stop, peak 38.7 GB
      - 40,118 / 5,224 / 3,606 / 210 / 75 / 44 / 34 / 34 / 34 violations
        over 9 passes; the 10th (stubborn tiles) was running when the
-       session's work stopped, so the routed partition, its ECO stage and
+       run was stopped, so the routed partition, its ECO stage and
        views are not yet written
 
 The partition's route then ran again from the tree stage (below), so the
@@ -511,3 +511,171 @@ four-state, power ratio) and the hand-off. Of the routing, lvs and ir checks
 started at the end (``--only routing,lvs,ir --out
 build/signoff/top_eco3_phys``), lvs passed 7 of 7 items in 789 s, ir 2 of 2
 (static drop 0.40%) and routing 5 of 5 (0 router violations).
+
+Third patch
+~~~~~~~~~~~
+
+The third patch changes only the link crossing's output stage
+(``runs/eco_rtl.rst``, "Third round"), so both levels were laid out again:
+the partition from synthesis with the flows of commit e3da9f7, and the top
+from its routed database of the second patch, whose netlist the patch does
+not touch, through a new ECO stage on the new partition's views.
+
+Partition
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition stage
+     - time
+     - result
+   * - synthesis
+     - 3 min 6 s
+     - 14,876 um2 of cells
+   * - floorplan to detailed placement
+     - 14 min 30 s (global placement)
+     - the floorplan, regions and pins of the second patch
+   * - clock tree
+     - 12 min 14 s
+     - scan hold -94.3 ps before repair, +15.0 ps after; func setup
+       +11.0 ps, scan hold +14.8 ps
+   * - global route
+     - 13 min 3 s
+     - 0 overflow; M2 63.8%, M3 61.8%, M4 27.9%, M5 24.0%; 841,608 um;
+       208 hold buffers; setup +5.1 ps on the flow's estimate
+   * - detailed route
+     - 2 h 28 min, peak 38.9 GB, 10 threads
+     - 39,690 / 4,928 / 3,387 / 148 / 43 / 6 / 6 / 1 / 1 / 1 / 1 / 9 / 0
+       violations over 13 passes; 625,025 um, 1,284,975 vias. The last
+       passes each left one M3 spacing marker between a signal and VSS,
+       and the 13th cleared it
+   * - ECO stage
+     - 17 min
+     - no router marker and no setup miss; 67 registers on slower
+       threshold twins for scan hold (+6.1 to +6.7 ps on the stage's
+       reading), no new cell, so no routing round
+   * - finish and views
+     - 7 min 43 s, then the GDS merge and the three views, one corner a
+       session
+     - ``6_final.odb``, SPEF, GDS, ``rcu_port.lef`` and the slow, typical
+       and fast Liberty views
+
+.. image:: eco4_port_routed.png
+   :alt: Routed partition of the third patch, M2 to M6
+
+``signoff run signoff/rcu_port_eco.toml --record``: SIGNOFF PASS with 28
+checks (macros, antenna, rebuilt, levels, faults and record not
+applicable). Figures from the run, also in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second patch
+     - third patch
+   * - setup, func, SS
+     - +8.0 ps
+     - +0.2 ps (``rb_enc_rdata[17]`` to its input register, the input
+       budget)
+   * - hold, FF
+     - +4.4 ps
+     - +6.7 ps (a scan path into the decoder's bit window)
+   * - scan setup, SS
+     - +1,158 ps
+     - +1,287 ps
+   * - port-register skew, clock slew
+     - 35.8 ps, within limits
+     - 53.7 ps, 35.5 ps
+   * - synthesized cells, cell area
+     - 117,195, 17,410 um2
+     - 117,050, 17,383 um2 (66.6% of the core, 125,805 cells placed)
+   * - wire
+     - 622,473 um
+     - 625,026 um, 1,284,975 vias
+   * - static drop, power
+     - 0.36%, 15.24 mW
+     - 0.36% (2.5 mV), 15.32 mW
+   * - drc, lvs, routing
+     - pass
+     - pass (0 markers), 7 of 7, 5 of 5
+   * - bench, coverage, mutants
+     - 16 of 16; 99.76% / 99.49%; 100% / 90%
+     - 16 of 16 (``port_before`` included); 99.76% / 99.49%; 100% / 90%
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+
+The setup figure passes with 0.2 ps to spare. It is an input path whose
+budget the partition's constraints set, so its slack moves with the input
+delay and the input register's placement, not with the patch.
+
+Top clock and slew edits
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the routed top of the second patch, signoff's clocks check failed on two
+counts, and both came from long wires between a leaf driver and a distant
+group of sinks. The chain-end flops ``scan_end_0`` to ``scan_end_7`` stand
+at the west pins, and the tree reached them through wire repeaters from
+leaves 217 and 397 um away: ``scan_end_5`` to ``scan_end_7`` arrived 94.3 ps
+after the port registers' mean at SS, with 124.8 ps transitions. The
+lockup latches in the channels between partitions hung on leaves 96 to
+158 um away, with transitions of 114 to 132 ps against 60. On the other
+side of the window, the first-stage control registers of streams 2 and 3
+sit alone on a BUFx24 leaf and arrived 81 to 85 ps before the mean.
+
+.. code-block:: text
+
+   scan_end_7/CLK        arrival 705.5 ps  slew 124.8 ps   (slow corner)
+     wire4512/Y  BUFx16f  520.7 ps at (146.2, 229.0)
+     wire4513/Y  BUFx12f  483.5 ps at (248.8, 229.0)
+     wire4514/Y  BUFx16f  420.5 ps at (362.3, 207.9)
+   port registers: 573, mean 611.1 ps
+
+The top's ECO stage now runs two edit scripts in its round (its
+``ECO_EDIT_TCL``, ``flow/rcu_top/rules.mk``):
+
+- ``clock_eco.tcl`` moves each chain-end flop next to the nearest leaf
+  driver of its own ungated tree and hangs it there, and removes the wire
+  repeaters left without a load (three). Clock pins over 55 ps at the slow
+  corner that lie beyond 40 um of their driver get a local BUFx4 per group
+  (six). A leaf whose every sink is a port register more than 50 ps ahead
+  of the mean gets BUFx4 delay stages in front of it, one at a time, until
+  its sinks come within 30 ps of the mean (eight, on the four streams'
+  first-stage leaves).
+- ``slew_eco.tcl`` puts a repeater every 150 um on nets whose load pins
+  exceed 300 ps at the slow corner. The partitions' views give their pins
+  no transition limit, so the earlier stages never repaired long nets into
+  them: six scan hops into partition 0 (up to 447.8 um and 993.5 ps), the
+  pool grants to partitions 0 and 3 (390 and 415 ps), and the two top pins
+  that signoff's electrical check failed at 0.327 ns (``lb_enc_wdata[81]``,
+  145 um from partition 1's pin). 21 repeaters on 9 nets.
+
+On a copy of the second patch's routed top, the clock edits alone routed
+58 nets clean and took signoff's clocks check from 8 to 13 of 13 items
+(``--only slack,clocks,electrical``, slack 39 of 39, electrical still 11 of
+13 on the two slow pins).
+
+Top
+^^^
+
+The top's ECO stage on the routed top of the second patch and the new
+partition's views (``make -C build/eco
+build/rcu_top/results/asap7/rcu_top/base/5_4_eco.done``, 10 threads)
+started once the partition's views were written:
+
+- no router marker, no hold chain to trim and no threshold swap;
+- clock edits as on the copy: 8 chain-end flops moved, 3 repeaters
+  removed, 6 local and 8 delay buffers;
+- slew edits: 22 repeaters on 10 nets (with the new views
+  ``rb_enc_wdata[132]`` joins at 302.5 ps and the scan hop into
+  partition 0 reads 1,213 ps);
+- before repair: func setup +5.6 ps (+35.2 ps on the second patch's
+  views) and hold +11.1 ps, scan hold -21.1 ps; the scan hold repair ran,
+  and 90 nets went to the router;
+- the router's first pass left 543 markers.
+
+That route was stopped in its second pass, so the new top has no routed
+database, finish, GDS or signoff reading yet. The
+stage runs again from the same routed database, since it writes
+``5_route.odb`` only at its end.

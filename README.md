@@ -25,19 +25,22 @@ data flit, and brings seven rate runs to 800 Mpixel/s with no lost engine
 cycle (early decoder skip that a chunk's unused end can no longer block, a
 second chunk limit with the engines' lag, 32-bit rate-buffer pops for the
 decoders and encoders). On the copy the bench passes (21 of 21 at the top,
-16 of 16 through the partitions), with coverage and mutants at both
-levels, and the rate testbench passes. The copy's partition is laid out
-and signed off: SIGNOFF PASS with 28 checks (signoff run rcu_port_eco,
-flows of commit f9a1116, setup +8.0 ps at SS, hold +4.4 ps at FF), after a
-detailed route clean in 7 passes once the tree stage's cells for the link
-crossing were kept inside its placement region (`runs/eco_layout.rst`).
-The copy's top has been routed (detailed route clean in 5 passes) against
-interim views of the partition's tree stage, with its ECO stage and finish
-on the final views. A part of signoff on it passes slack (setup +31.2 ps,
-hold +11.1 ps), routing, lvs and ir (0.40%) and fails clocks (port-register skew 94.3 ps at SS, clock
-slew at TT on the lockup latches) and electrical (2 pins at 0.327 ns
-against 0.32); its whole signoff run and the hub arrival on it are not yet
-run, so the design of record is not signed off.
+16 of 16 through the partitions, both with the port reset test
+`port_before`), with coverage and mutants at both levels, and the rate
+testbench passes. The copy's partition was laid out again for the patch's
+third round and signed off: SIGNOFF PASS with 28 checks (signoff run
+rcu_port_eco --record, flows of commit e3da9f7, setup +0.2 ps at SS, hold
++6.7 ps at FF, detailed route clean in 13 passes).
+The copy's top is its routed database of the second patch (the top's
+netlist is unchanged by the third round) taken through a new ECO stage on
+that partition's views, whose clock edits move the chain-end flops onto
+a near leaf, buffer distant clock pins and delay the streams' early
+leaves, and whose slew edits put repeaters on long nets into and out of
+the partitions (`runs/eco_layout.rst`, "Third patch"). On a copy of the second patch's top the clock edits
+took signoff's clocks check from 8 to 13 of 13 items. The new top's ECO
+stage was stopped in its detailed route (543 markers after the first
+pass), so the new top has no final database, GDS or signoff reading, and
+the design of record is not signed off.
 
 The layout figures below are those of the frozen design, whose levels were
 laid out and judged before the ECO:
@@ -72,12 +75,12 @@ typical-only views are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | ECO copy (second patch): rcu_port_eco SIGNOFF PASS (28 checks); the top routed, slack passes, clocks and electrical fail (pending rows), its whole signoff run not yet made (`runs/eco_layout.rst`). Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs rcu_port_eco (flows of commit f9a1116), so_p3e_rec and so_top_r2, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | ECO copy (third patch): rcu_port_eco SIGNOFF PASS (28 checks); the top's new ECO stage stopped in its detailed route, no signoff reading (`runs/eco_layout.rst`, "Third patch"). Second patch's top: slack passes, clocks and electrical fail (pending rows). Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs rcu_port_eco (flows of commit e3da9f7), so_p3e_rec and so_top_r2, `runs/signoff.csv` |
 | re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
-| bench | every run passes | ECO copy of commit 599579c: 21 of 21 items at the top, 16 of 16 through the partitions; coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 30 of 30 and 17 of 20 with 3 proved equivalent, 3 survivors that the bench cannot reach, listed; partition 100% and 90% of the control draw) | signoff mut_top_v8, fn_top_v4 (coverage), rcu_port_eco, `runs/eco_rtl.rst` |
+| bench | every run passes | ECO copy of commit 491c001: 21 of 21 items at the top, 16 of 16 through the partitions (both with `port_before`); coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 30 of 30 and 17 of 20 with 3 proved equivalent, 3 survivors that the bench cannot reach, listed; partition 100% and 90% of the control draw, 2 survivors that change registers only in cycles in which nothing reads them, listed) | signoff eco4_top_bench, mut_top_v9, rcu_port_eco (record), `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 23,331 after synthesis; 39,958 routed with trees, repair and hold buffers (fill excluded) | own SLVT check on run R2 |
-| partition setup and hold | 0 at SS and FF, both modes | ECO copy: setup +8.0 ps (func, SS), hold +4.4 ps (FF), scan setup +1,158 ps; frozen: setup +4.4 ps, hold +2.3 ps | rcu_port_eco, so_p3e_rec |
+| partition setup and hold | 0 at SS and FF, both modes | ECO copy (third patch): setup +0.2 ps (func, SS, an input budget path), hold +6.7 ps (FF), scan setup +1,287 ps; frozen: setup +4.4 ps, hold +2.3 ps | rcu_port_eco, so_p3e_rec |
 | top setup and hold | 0 at SS and FF, both modes | slack passes 39 of 39 items, setup +3.7 ps, hold +10.4 ps; the ECO's own reading func setup +5.3 ps, scan setup +5.1 ps, hold +10.4 ps in both modes | so_top_r2, `runs/top_route6.rst` |
 | flat timing across the hierarchy | 0 | func passes (setup +9.8 ps, hold +2.3 ps); scan fails: setup -154.3 ps from `scan_en` to partition 3's farthest scan-enable pins (2.7 ns of distribution at the top and 3.3 ns inside the partition after the 5 ns budget, counted from the flat design's mean arrival), hold -18.5 ps at `u_port1`'s link synchronizers (scan_clk through the port clock mux at 793.4 ps and through the core trunk at 982.9 ps at FF) | `make check-flat_timing` on R2 and p3e |
 | slew, capacitance, fanout | kit limits | partition 19 of 19 and top 13 of 13 electrical items pass | so_p3e_rec, so_top_r2 |
@@ -138,13 +141,14 @@ Closed:
 
 Open (sign-off misses also stand in `signoff/pending` with their figures):
 
-- The ECO copy's top is routed but not signed off, so the design of record
-  is not signed off; the frozen top's layout figures above do not carry
-  over. Its route ran against interim views of the partition's tree stage
-  (the final views came later in the same run), and its ECO stage and
-  signoff run use the final views. The routing band carries the 256 new
-  read-data nets at the first global route (47.8% of M4 under the
-  rate-buffer columns, design review E13).
+- The ECO copy's top is not signed off, so the design of record is not
+  signed off; the frozen top's layout figures above do not carry over. Its
+  routed database is the second patch's, routed against interim views of
+  that partition's tree stage; its new ECO stage (clock and slew edits, the
+  third patch's partition views) was stopped in its detailed route, and
+  its finish, GDS, hub arrival and whole signoff run are still to be made.
+  The routing band carries the 256 new read-data nets at the first global
+  route (47.8% of M4 under the rate-buffer columns, design review E13).
 - The hub constraints (`constraints/hub/`) move the block's core_clk,
   ring_clk and scan_clk budgets by its reference registers' arrival at the
   corner the hub names; the arrivals in them are estimates from the ECO
@@ -154,11 +158,16 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
   would run them (design review E14).
 - The band of line starts rests on a measured range (14 to 16 core cycles)
   of the encoder's tail, not a derived one.
-- Three top mutants survive on the ECO copy (mut_top_v8): two that an
-  argument from the RTL, not a proof, finds unobservable, and one in the
-  decoder's line count that shows only in frames of more than 16,384
-  lines, which no bench run has within the bench's time limit
-  (`runs/eco_rtl.rst`).
+- Three top mutants survive on the ECO copy (mut_top_v8, mut_top_v9): two
+  that an argument from the RTL, not a proof, finds unobservable, and one
+  in the decoder's line count that shows only in frames of more than
+  16,384 lines, which no bench run has within the bench's time limit
+  (`runs/eco_rtl.rst`). Two partition mutants in the encoder loop survive
+  without a test: each changes a register only in cycles in which nothing
+  reads it (a scratch probe and a loop-level proof, one of them under an
+  assumption about the switch).
+- The partition's setup slack is +0.2 ps, on an input path whose budget
+  its constraints set.
 
 - The top's clocks check: port-register skew 110.4 ps at SS, the earliest
   register on the control-register branch of stream 3's distribution at
