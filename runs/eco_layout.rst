@@ -673,9 +673,59 @@ started once the partition's views were written:
 - before repair: func setup +5.6 ps (+35.2 ps on the second patch's
   views) and hold +11.1 ps, scan hold -21.1 ps; the scan hold repair ran,
   and 90 nets went to the router;
-- the router's first pass left 543 markers.
+- the router's first pass left 543 markers, the second 7 and the third
+  none (28 min for the stage's route).
 
-That route was stopped in its second pass, so the new top has no routed
-database, finish, GDS or signoff reading yet. The
-stage runs again from the same routed database, since it writes
-``5_route.odb`` only at its end.
+After the round the stage read func setup +8.2 ps and hold -7.4 ps (scan
+setup +144.2 ps, the same hold miss). The miss is a clock edit's: the
+local buffer that now clocks ``scan_lockup_hop3_4`` to ``_7`` puts their
+clock 50 ps later at FF (429.8 ps), and the functional path from
+``u_port2/scan_out[6]`` to ``scan_lockup_hop3_6/D`` (426.2 ps) now holds
+7.4 ps too little. The stage's hold repair before the route had judged
+that path on the new nets' pin loads alone. The stage makes one round, so
+the routed database keeps the miss; the next step is a second run of the
+stage (the latch is already on the slowest threshold, so it will add a
+hold buffer and route again), and a round that repeats while a miss is
+left would keep the stage from ending on one.
+
+.. code-block:: text
+
+   Endpoint                              Required Actual  Slack   (FF)
+   scan_lockup_hop3_6/D (DLLx1_ASAP7_75t_R)  433.6  426.2   -7.4 (VIOLATED)
+   scan_lockup_hop3_3/D (DLLx1_ASAP7_75t_R)  425.1  426.7    1.6 (MET)
+   scan_lockup_hop3_4/D (DLLx1_ASAP7_75t_R)  434.5  439.7    5.2 (MET)
+
+Finish (9 min, static drop estimate 0.27%) and the GDS merge with the new
+partition followed. A part of signoff on this top (``signoff run
+signoff/rcu_top_eco.toml --only slack,clocks,electrical --out
+build/signoff/top_eco4_timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second patch
+     - third patch, after the clock and slew edits
+   * - clocks
+     - 8 of 13: port-register skew 94.3 ps at SS, clock slew 129.9 ps
+       at TT on 27 pins
+     - every measured item passes: port-register skew 37.9 ps at SS,
+       22.7 ps at TT and 21.9 ps at FF (0 of 572 over), clock slew
+       47.1 ps at TT (0 of 6,150 pins over); the pending row is no
+       longer needed
+   * - electrical
+     - 11 of 13: 2 pins at 0.327 ns
+     - every slew item passes, worst 0.3152 ns at SS; the pending row is
+       no longer needed
+   * - slack
+     - 39 of 39, setup +31.2 ps, hold +11.1 ps
+     - 37 of 39: hold -7.4 ps at FF in both modes on
+       ``scan_lockup_hop3_6/D`` (1 endpoint); setup +8.2 ps (func, SS),
+       scan setup +144.1 ps
+
+.. image:: eco4_top_routed.png
+   :alt: Routed top of the third patch with the partitions merged
+
+Not done on the third patch's top: the second ECO run for the hold miss,
+the whole signoff run and its ``--record``, the hub arrival on the routed
+top, the own checks across the hierarchy and the hand-off.

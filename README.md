@@ -13,7 +13,7 @@ but not bit-compatible with it; no DSC conformance streams are available, so
 conformance with the standard is untested (see the specification's
 conformance section).
 
-![Routed top of the ECO copy (second patch) with the four partitions merged, M2 to M7](runs/eco3_top_routed.png)
+![Routed top of the ECO copy (third patch) with the four partitions merged, M2 to M7](runs/eco4_top_routed.png)
 
 The design is **not** signed off. The RTL is frozen at commit 8a572b6, and
 the design of record is that RTL with the ECO patch
@@ -36,11 +36,12 @@ netlist is unchanged by the third round) taken through a new ECO stage on
 that partition's views, whose clock edits move the chain-end flops onto
 a near leaf, buffer distant clock pins and delay the streams' early
 leaves, and whose slew edits put repeaters on long nets into and out of
-the partitions (`runs/eco_layout.rst`, "Third patch"). On a copy of the second patch's top the clock edits
-took signoff's clocks check from 8 to 13 of 13 items. The new top's ECO
-stage was stopped in its detailed route (543 markers after the first
-pass), so the new top has no final database, GDS or signoff reading, and
-the design of record is not signed off.
+the partitions (`runs/eco_layout.rst`, "Third patch"). On the new top, a part of signoff passes clocks (port-register skew
+37.9 ps at SS, was 94.3; clock slew 47.1 ps at TT, was 129.9) and
+electrical, and fails slack on one hold endpoint (-7.4 ps at FF, a lockup
+latch whose clock the new local buffer delays), which a second run of the
+ECO stage is to take. Its whole signoff run has not been made, so the
+design of record is not signed off.
 
 The layout figures below are those of the frozen design, whose levels were
 laid out and judged before the ECO:
@@ -75,7 +76,7 @@ typical-only views are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | ECO copy (third patch): rcu_port_eco SIGNOFF PASS (28 checks); the top's new ECO stage stopped in its detailed route, no signoff reading (`runs/eco_layout.rst`, "Third patch"). Second patch's top: slack passes, clocks and electrical fail (pending rows). Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs rcu_port_eco (flows of commit e3da9f7), so_p3e_rec and so_top_r2, `runs/signoff.csv` |
+| sign-off | SIGNOFF PASS at both levels | ECO copy (third patch): rcu_port_eco SIGNOFF PASS (28 checks); the top after its ECO stage passes clocks and electrical and fails slack on one hold endpoint (-7.4 ps), whole signoff run not made (`runs/eco_layout.rst`, "Third patch", pending row). Frozen design: rcu_port SIGNOFF PASS (27 checks); rcu_top SIGNOFF OPEN, 28 checks pass, clocks open (pending row) | signoff runs rcu_port_eco (flows of commit e3da9f7), top_eco4_timing, so_p3e_rec and so_top_r2, `runs/signoff.csv` |
 | re-encode throughput per port | at least 800 Mpixel/s | ECO copy: 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
 | bench | every run passes | ECO copy of commit 491c001: 21 of 21 items at the top, 16 of 16 through the partitions (both with `port_before`); coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 30 of 30 and 17 of 20 with 3 proved equivalent, 3 survivors that the bench cannot reach, listed; partition 100% and 90% of the control draw, 2 survivors that change registers only in cycles in which nothing reads them, listed) | signoff eco4_top_bench, mut_top_v9, rcu_port_eco (record), `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 116,769 after synthesis, 107,263 counted by signoff size | synthesis of commit 6059417, so_p3e_rec |
@@ -144,11 +145,13 @@ Open (sign-off misses also stand in `signoff/pending` with their figures):
 - The ECO copy's top is not signed off, so the design of record is not
   signed off; the frozen top's layout figures above do not carry over. Its
   routed database is the second patch's, routed against interim views of
-  that partition's tree stage; its new ECO stage (clock and slew edits, the
-  third patch's partition views) was stopped in its detailed route, and
-  its finish, GDS, hub arrival and whole signoff run are still to be made.
-  The routing band carries the 256 new read-data nets at the first global
-  route (47.8% of M4 under the rate-buffer columns, design review E13).
+  that partition's tree stage, taken through a new ECO stage (clock and
+  slew edits) on the third patch's partition views. One hold endpoint
+  misses by 7.4 ps at FF (pending row); the second ECO run, the whole
+  signoff run, the hub arrival and the own checks across the hierarchy are
+  still to be made. The routing band carries the 256 new read-data nets at
+  the first global route (47.8% of M4 under the rate-buffer columns,
+  design review E13).
 - The hub constraints (`constraints/hub/`) move the block's core_clk,
   ring_clk and scan_clk budgets by its reference registers' arrival at the
   corner the hub names; the arrivals in them are estimates from the ECO
