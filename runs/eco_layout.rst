@@ -547,17 +547,17 @@ Partition
    * - detailed route
      - 2 h 28 min, peak 38.9 GB, 10 threads
      - 39,690 / 4,928 / 3,387 / 148 / 43 / 6 / 6 / 1 / 1 / 1 / 1 / 9 / 0
-       violations over 13 passes; 625,025 um, 1,284,975 vias. The last
-       passes each left one M3 spacing marker between a signal and VSS,
-       and the 13th cleared it
+       violations over 13 passes; 625,025 um, 1,284,975 vias. Passes 7
+       to 10 each left one M3 spacing marker between a signal and VSS,
+       and the last pass ended clean
    * - ECO stage
      - 17 min
      - no router marker and no setup miss; 67 registers on slower
        threshold twins for scan hold (+6.1 to +6.7 ps on the stage's
        reading), no new cell, so no routing round
    * - finish and views
-     - 7 min 43 s, then the GDS merge and the three views, one corner a
-       session
+     - 7 min 43 s, then the GDS merge and the three views, each corner
+       in a tool run of its own
      - ``6_final.odb``, SPEF, GDS, ``rcu_port.lef`` and the slow, typical
        and fast Liberty views
 
