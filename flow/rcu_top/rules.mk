@@ -137,10 +137,21 @@ $(TOP_ECO_STAMP): $(call results,rcu_top)/5_route.sdc flow/common/eco.tcl flow/c
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12 $(TOP_CLOCK_ECO)
 	touch $@
+# A second round without edits, on the first round's routed database. The
+# first round repairs the new clock and repeater nets before they are
+# routed, on pin loads alone, so a path that the routed wires make shorter
+# can miss hold by a few ps. This round reads the routed parasitics, and
+# runs its repair and route only on a miss that is left (otherwise it swaps
+# thresholds at most, or leaves the database as it is).
+TOP_ECO2_STAMP := $(call results,rcu_top)/5_5_eco.done
+$(TOP_ECO2_STAMP): $(TOP_ECO_STAMP) flow/common/eco.tcl flow/common/vt_twins.tcl
+	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12 ECO_EDIT_TCL=
+	touch $@
 .PHONY: rcu_top-final
 rcu_top-final:
 	$(call orfs,rcu_top) $(call results,rcu_top)/5_route.odb $(call results,rcu_top)/5_route.sdc
-	$(MAKE) --no-print-directory $(TOP_ECO_STAMP)
+	$(MAKE) --no-print-directory $(TOP_ECO2_STAMP)
 	$(call orfs,rcu_top) finish
 rcu_top-finish: rcu_top-final
 
