@@ -295,9 +295,8 @@ block's core_clk, ring_clk and scan_clk budgets count from the clock's
 arrival at one of its port registers, the one nearest their mean, so each
 file adds that register's early or late arrival behind the pin to the
 budgets. ``make rcu_top-hub-arrival`` prints these arrivals at both corners
-and in both modes. The values in the files are estimates from the tree stage
-of the ECO top with interim partition views (``runs/eco_layout.rst``), and
-the routed top's values replace them. The port clock budgets count from the
+and in both modes. The values in the files were measured on the routed top
+with its extracted parasitics (``runs/eco_layout.rst``). The port clock budgets count from the
 pin, as the block's own do. A hub that carries its own clocks through these
 pins defines them instead as generated clocks of its sources
 (``create_generated_clock -divide_by 1``) with the same names, so that the
@@ -311,18 +310,17 @@ budgets and exceptions keep their clocks.
      - slow, early / late (ps)
      - fast, early / late (ps)
    * - core_clk
-     - a first-stage stream register (slow), a line-buffer slice register
-       (fast)
-     - 562.3 / 645.2
-     - 351.6 / 403.8
+     - a rate-buffer register of the pool's second set
+     - 525.0 / 608.4
+     - 328.8 / 378.3
    * - ring_clk
-     - ``u_ring_bridge.ring_in_data_q[10]``
-     - 155.4 / 183.6
-     - 86.8 / 102.0
+     - ``u_ring_bridge.ring_in_valid_q``
+     - 142.0 / 169.7
+     - 82.5 / 97.5
    * - scan_clk
-     - a pool register
-     - 1,542.9 / 1,761.6
-     - 1,116.5 / 1,268.8
+     - a rate-buffer register of the pool's second set
+     - 1,207.0 / 1,387.3
+     - 823.2 / 943.9
 
 The budgets are the block's own turned round and moved by the arrival, with
 E and L the early and late arrival of the row's clock:
@@ -374,9 +372,10 @@ pins), since its only path comes through a hop latch. That path is timed in
 scan shift. We read both files in OpenSTA on a hub of one instance of the
 ECO top's synthesized netlist at both corners and wrote the constraints back
 out: every budget carried the arrival, and a corner other than slow or fast
-stopped the read. The files were read on the frozen design's Liberty view
-and routed netlists before the arrival was added. They are not yet read on
-the ECO top's views, which do not exist until it is routed.
+stopped the read. We then read both files at both corners on a hub of one
+instance of the routed ECO top's Liberty views, with no error and no
+unmatched object. Every core_clk budget carried the routed arrival, for
+example 311.7 ps (690 - 378.3) of output delay on the stream inputs at FF.
 
 The Liberty views are written in functional mode and have no scan_clk arcs,
 so scan shift across the block's pins is timed only against the budgets or

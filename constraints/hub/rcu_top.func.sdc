@@ -110,12 +110,11 @@ foreach port {0 1 2 3} {
 
 # REFERENCE ARRIVAL
 # Early and late clock arrival (ps) behind the pin at the register that the
-# block's budgets count from (make rcu_top-hub-arrival). These are estimates
-# from the tree stage of the ECO top with interim partition views, and the
-# routed top's values replace them.
+# block's budgets count from (make rcu_top-hub-arrival), measured on the
+# routed top with its extracted parasitics.
 set rcu_arrival [dict get {
-  slow {core_clk {562.3 645.2} ring_clk {155.4 183.6}}
-  fast {core_clk {351.6 403.8} ring_clk {86.8 102.0}}
+  slow {core_clk {525.0 608.4} ring_clk {142.0 169.7}}
+  fast {core_clk {328.8 378.3} ring_clk {82.5 97.5}}
 } $rcu_corner]
 lassign [dict get $rcu_arrival core_clk] core_early core_late
 lassign [dict get $rcu_arrival ring_clk] ring_early ring_late

@@ -42,10 +42,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells -quiet */fakeram*]
 
 # REFERENCE ARRIVAL
 # Early and late scan_clk arrival (ps) behind the pin at the register that
-# the block's scan budgets count from (make rcu_top-hub-arrival). These are
-# estimates from the tree stage of the ECO top with interim partition
-# views, and the routed top's values replace them.
-lassign [dict get {slow {1542.9 1761.6} fast {1116.5 1268.8}} $rcu_corner] scan_early scan_late
+# the block's scan budgets count from (make rcu_top-hub-arrival), measured
+# on the routed top with its extracted parasitics.
+lassign [dict get {slow {1207.0 1387.3} fast {823.2 943.9}} $rcu_corner] scan_early scan_late
 
 # PORT BUDGETS
 if {$rcu_budgets} {
