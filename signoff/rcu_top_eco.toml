@@ -60,6 +60,13 @@ modes = ["func"]
 reason = "the core reset enters each partition directly and is synchronized inside by its own rcu_reset_sync, which the partition's own run checks"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ring_bridge.u_core_pin_sync*"]
+modes = ["func"]
+reason = "the core reset pin, sampled on ring_clk through a two-flop synchronizer, holds the ring halves of the bridge clear while the core side is in reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -79,13 +86,6 @@ reason = "scan_mode is held by case analysis in each mode and changed only betwe
 scheme = "synchroniser"
 from = ["u_ring_bridge.ring_alive"]
 reason = "the ring side's out-of-reset flag, into a two-flop synchronizer on core_clk, which holds the core halves of the bridge clear while the ring side is in reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["u_ring_bridge.u_core_pin_sync*"]
-modes = ["func"]
-reason = "the core reset pin, sampled on ring_clk through a two-flop synchronizer, holds the ring halves of the bridge clear while the core side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
