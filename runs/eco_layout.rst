@@ -682,11 +682,7 @@ local buffer that now clocks ``scan_lockup_hop3_4`` to ``_7`` puts their
 clock 50 ps later at FF (429.8 ps), and the functional path from
 ``u_port2/scan_out[6]`` to ``scan_lockup_hop3_6/D`` (426.2 ps) now holds
 7.4 ps too little. The stage's hold repair before the route had judged
-that path on the new nets' pin loads alone. The stage makes one round, so
-the routed database keeps the miss; the next step is a second run of the
-stage (the latch is already on the slowest threshold, so it will add a
-hold buffer and route again), and a round that repeats while a miss is
-left would keep the stage from ending on one.
+that path on the new nets' pin loads alone.
 
 .. code-block:: text
 
@@ -695,8 +691,17 @@ left would keep the stage from ending on one.
    scan_lockup_hop3_3/D (DLLx1_ASAP7_75t_R)  425.1  426.7    1.6 (MET)
    scan_lockup_hop3_4/D (DLLx1_ASAP7_75t_R)  434.5  439.7    5.2 (MET)
 
-Finish (9 min, static drop estimate 0.27%) and the GDS merge with the new
-partition followed. A part of signoff on this top (``signoff run
+The top's ECO now ends with a second round without edits (``5_5_eco``,
+commit ae01ad5), which runs the same script on the first round's routed
+database and its extracted parasitics. It found no threshold swap (the
+latch is already RVT, the slowest twin), so it repaired scan hold: 3 hold
+buffers, 6 nets routed, 0 markers, no other net changed by the router, in
+27 min. Hold went from -7.4 ps to +10.2 ps in both modes, with func setup
++8.2 ps and scan setup +144.2 ps unchanged.
+
+Before the second round existed, the first round's database had been
+finished (9 min, static drop estimate 0.27%) and merged with the new
+partition, and a part of signoff had judged it (``signoff run
 signoff/rcu_top_eco.toml --only slack,clocks,electrical --out
 build/signoff/top_eco4_timing``):
 
@@ -726,6 +731,45 @@ build/signoff/top_eco4_timing``):
 .. image:: eco4_top_routed.png
    :alt: Routed top of the third patch with the partitions merged
 
-Not done on the third patch's top: the second ECO run for the hold miss,
-the whole signoff run and its ``--record``, the hub arrival on the routed
-top, the own checks across the hierarchy and the hand-off.
+Moved partition pins
+^^^^^^^^^^^^^^^^^^^^
+
+After the second round, finish and the GDS merge, the top's whole signoff
+run (``signoff run signoff/rcu_top_eco.toml --record``, at commit ae01ad5)
+passed slack, clocks and electrical, and failed four checks:
+
+.. code-block:: text
+
+   FAIL  crossings  11 of 12  synchroniser/core_rst_n: core_rst_n,
+         u_ring_bridge.u_core_pin_sync*: matches no crossing that an earlier
+         entry has not taken
+   FAIL  slack      39 of 40  nothing fails under the pending row
+         rcu_top_eco:slack: remove the row
+   FAIL  macros     14 of 15  lef/rcu_port: 345 differences from the LEF
+         that the layout was made with
+   FAIL  lvs         6 of 7   opens: 440 of 46191 nets open: part_strm_eof[0]
+         (u_port0/strm_eof with no placed shape does not reach _25740_/Y) ...
+
+The crossing entries are matched in order, and the reset entry for
+``core_rst_n`` took the ring bridge's sampler of the core reset pin ahead
+of the synchroniser entry written for it. With that entry first, crossings
+passes 12 of 12 (``--only crossings``, out ``top_eco4_cross``).
+
+The macros and lvs failures have one cause. The top's database holds the
+partition's LEF as its floorplan read it, and its routes end on those pin
+shapes. The partition's pins are constrained to ranges of its edges, and
+the pin placer puts each pin inside its range after global placement, so
+the third patch's partition, laid out again from synthesis, placed 345 of
+its 660 pins elsewhere (up to 11 um along the north edge). The top's clock
+and slew edits and its two ECO rounds ran on the new Liberty views, but
+the routes still reached the second patch's pin shapes, and the GDS with
+the new partition has 440 open nets.
+
+A new stage (``flow/rcu_top/pin_update.tcl``, ``5_4_pins``, ahead of the
+second ECO round) compares the pin and obstruction shapes of the
+partition's current LEF with the master in the top's database, puts the
+four instances on the new master (``swapMaster``, after which the old
+library is deleted), destroys the wires of every net on a moved pin, and
+routes them again incrementally. It ends at once when no pin moved, which
+is the case in every build from synthesis. On this top it found 345 moved
+pins and 1,380 nets to route.

@@ -137,6 +137,15 @@ $(TOP_ECO_STAMP): $(call results,rcu_top)/5_route.sdc flow/common/eco.tcl flow/c
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12 $(TOP_CLOCK_ECO)
 	touch $@
+# The partition's pins as its current LEF has them. A partition laid out
+# again under a routed top can move pins inside their edge ranges; this
+# stage puts its instances on the new view and routes the moved pins' nets
+# again, and ends at once when no pin moved (every build from synthesis).
+TOP_PINS_STAMP := $(call results,rcu_top)/5_4_pins.done
+$(TOP_PINS_STAMP): $(TOP_ECO_STAMP) build/rcu_port/results/asap7/rcu_port/base/rcu_port.lef flow/rcu_top/pin_update.tcl
+	$(call orfs,rcu_top) run RUN_SCRIPT=flow/rcu_top/pin_update.tcl RUN_LOG_NAME_STEM=5_4_pins \
+	  PARTITION_LEF=build/rcu_port/results/asap7/rcu_port/base/rcu_port.lef ECO_ROUTE_PASSES=12
+	touch $@
 # A second round without edits, on the first round's routed database. The
 # first round repairs the new clock and repeater nets before they are
 # routed, on pin loads alone, so a path that the routed wires make shorter
@@ -144,7 +153,7 @@ $(TOP_ECO_STAMP): $(call results,rcu_top)/5_route.sdc flow/common/eco.tcl flow/c
 # runs its repair and route only on a miss that is left (otherwise it swaps
 # thresholds at most, or leaves the database as it is).
 TOP_ECO2_STAMP := $(call results,rcu_top)/5_5_eco.done
-$(TOP_ECO2_STAMP): $(TOP_ECO_STAMP) flow/common/eco.tcl flow/common/vt_twins.tcl
+$(TOP_ECO2_STAMP): $(TOP_PINS_STAMP) flow/common/eco.tcl flow/common/vt_twins.tcl
 	$(call orfs,rcu_top) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ROUTE_PASSES=12 ECO_EDIT_TCL=
 	touch $@
