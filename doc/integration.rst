@@ -310,17 +310,17 @@ budgets and exceptions keep their clocks.
      - slow, early / late (ps)
      - fast, early / late (ps)
    * - core_clk
-     - a rate-buffer register of the pool's second set
-     - 525.0 / 608.4
-     - 328.8 / 378.3
+     - a register of the pool's second set
+     - 523.5 / 606.3
+     - 327.7 / 377.1
    * - ring_clk
      - ``u_ring_bridge.ring_in_valid_q``
      - 142.0 / 169.7
      - 82.5 / 97.5
    * - scan_clk
-     - a rate-buffer register of the pool's second set
-     - 1,207.0 / 1,387.3
-     - 823.2 / 943.9
+     - a register of the pool's second set
+     - 1,204.9 / 1,387.8
+     - 823.1 / 943.5
 
 The budgets are the block's own turned round and moved by the arrival, with
 E and L the early and late arrival of the row's clock:
@@ -375,7 +375,7 @@ out: every budget carried the arrival, and a corner other than slow or fast
 stopped the read. We then read both files at both corners on a hub of one
 instance of the routed ECO top's Liberty views, with no error and no
 unmatched object. Every core_clk budget carried the routed arrival, for
-example 311.7 ps (690 - 378.3) of output delay on the stream inputs at FF.
+example 312.9 ps (690 - 377.1) of output delay on the stream inputs at FF.
 
 The Liberty views are written in functional mode and have no scan_clk arcs,
 so scan shift across the block's pins is timed only against the budgets or

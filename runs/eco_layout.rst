@@ -773,3 +773,18 @@ library is deleted), destroys the wires of every net on a moved pin, and
 routes them again incrementally. It ends at once when no pin moved, which
 is the case in every build from synthesis. On this top it found 345 moved
 pins and 1,380 nets to route.
+
+The stage's route took 48 min at 10 threads and 18.2 GB: 5,913 markers
+after the first pass, then 165, 105 and 0. The second ECO round then read
+the routed top again: no marker, no swap, no round needed, with func setup
++7.9 ps, func and scan hold +9.4 ps and scan setup +145.6 ps. Finish (drop
+estimate 0.27%) and the GDS merge followed.
+
+The same whole run also failed ``levels``, since no run of the partition's
+own had judged the partition GDS that the top merged. That GDS had been
+written again at 04:15 by the partition's own clock report target, whose
+make chain ran the partition's ECO stage again (``eco.tcl`` had changed
+since it ran), and then the partition's finish and GDS merge. The stage
+found nothing to change and left the database as it was (its hash is the
+one signoff had judged). ``signoff run signoff/rcu_port_eco.toml --record``
+on the new GDS gave SIGNOFF PASS with 28 checks and the same figures.

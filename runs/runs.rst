@@ -437,6 +437,16 @@ estimates.
      - none left
      - 0 after 5 passes (14,548 to 0); ECO route 64 to 0
      - 731.92 x 365.76 um
+   * - `eco_layout`_
+     - rcu_port (third patch)
+     - synthesis to final database, ECO stage (67 threshold swaps, no
+       round), views; signoff --record SIGNOFF PASS, 28 checks
+     - +0.2 (signoff, an input budget path); scan +1,287
+     - 0
+     - +6.7 (signoff, FF)
+     - 0 (global route)
+     - 0 after 13 passes (39,690 to 0); signoff drc 0
+     - 125,805 cells, 17,383 um2, 66.6% of the core
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst

@@ -113,8 +113,8 @@ foreach port {0 1 2 3} {
 # block's budgets count from (make rcu_top-hub-arrival), measured on the
 # routed top with its extracted parasitics.
 set rcu_arrival [dict get {
-  slow {core_clk {525.0 608.4} ring_clk {142.0 169.7}}
-  fast {core_clk {328.8 378.3} ring_clk {82.5 97.5}}
+  slow {core_clk {523.5 606.3} ring_clk {142.0 169.7}}
+  fast {core_clk {327.7 377.1} ring_clk {82.5 97.5}}
 } $rcu_corner]
 lassign [dict get $rcu_arrival core_clk] core_early core_late
 lassign [dict get $rcu_arrival ring_clk] ring_early ring_late

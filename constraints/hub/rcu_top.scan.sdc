@@ -44,7 +44,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells -quiet */fakeram*]
 # Early and late scan_clk arrival (ps) behind the pin at the register that
 # the block's scan budgets count from (make rcu_top-hub-arrival), measured
 # on the routed top with its extracted parasitics.
-lassign [dict get {slow {1207.0 1387.3} fast {823.2 943.9}} $rcu_corner] scan_early scan_late
+lassign [dict get {slow {1204.9 1387.8} fast {823.1 943.5}} $rcu_corner] scan_early scan_late
 
 # PORT BUDGETS
 if {$rcu_budgets} {
