@@ -24,13 +24,13 @@ Clocks
 - core_clk runs at 800 MHz. The specification holds its insertion delay
   from the pin to at most 590 ps at every flop and SRAM clock pin, with 100
   ps of skew, and the hub balances its own latency against that cap. The
-  block does not meet it yet: on the routed top of ``runs/top_route6.rst``
-  (run R2) with the signed-off partition, every core_clk register and SRAM
-  pin of the flat design sees core_clk from 488.0 to 793.2 ps at SS and
-  from 295.2 to 513.9 ps at FF (own flat check). The partitions' registers
-  lie at 541.4 to 662.0 ps, 332.5 to 428.2 ps behind their pins, and the
-  six regional gates are within 37.3 ps of each other. The port registers'
-  mean arrival is what the interface budgets below count from.
+  block does not meet it yet: on the routed top of the ECO copy with its
+  signed-off partition, every core_clk register and SRAM pin of the flat
+  design sees core_clk from 509.7 to 774.7 ps at SS and from 308.6 to
+  490.2 ps at FF (own flat check). The partitions' registers lie at 530.4
+  to 664.6 ps, and the six regional gates are within 37.0 ps of each
+  other. The port registers' mean arrival is what the interface budgets
+  below count from.
 - Each port clock is asynchronous, 100 to 625 MHz, with an insertion of at
   most 350 ps from the partition pin.
 - ring_clk is 50 MHz and asynchronous. scan_clk is used in scan shift only.
@@ -46,8 +46,8 @@ each pair of partitions, and on to a tap buffer just above each partition's
 point, the register tap beside it drives the top's other registers, and the
 stream tap at the root drives the streams' distribution to their first
 register stage in the north strip. Measured latency from the ``core_clk``
-pin on the routed top of run R2 (``runs/top_route6.rst``; own clock report
-on its extracted parasitics, one corner a run):
+pin on the ECO copy's routed top (own clock report on its extracted
+parasitics, one corner a run):
 
 .. list-table::
    :header-rows: 1
@@ -57,45 +57,45 @@ on its extracted parasitics, one corner a run):
      - FF (ps)
      - plan at SS (ps)
    * - ``clock_trunk_root`` output
-     - 69.8
-     - 35.9
+     - 69.6
+     - 35.8
      - \-
    * - ``clock_trunk_centre`` output
-     - 111.3
-     - 65.3
+     - 112.3
+     - 65.8
      - \-
    * - ``clock_trunk_west`` / ``clock_trunk_east`` outputs
-     - 211.2 / 185.0
-     - 131.9 / 114.9
+     - 212.2 / 187.3
+     - 132.9 / 118.0
      - \-
    * - ``u_port0/core_clk``, ``u_port1/core_clk``
-     - 253.0, 256.3
-     - 161.9, 164.8
+     - 263.5, 264.7
+     - 170.8, 171.8
      - 250 to 270
    * - ``u_port2/core_clk``, ``u_port3/core_clk``
-     - 233.7, 234.7
-     - 150.4, 151.3
+     - 236.6, 237.0
+     - 154.3, 154.7
      - 250 to 270
    * - set gates (``u_pool.u_set_a``, ``u_pool.u_set_b``), after four pad
        buffers
-     - 271.2, 271.1
-     - 160.8, 160.7
+     - 273.8, 273.8
+     - 162.3, 162.3
      - 265 to 295, within 40 of each other
-   * - register tap, after two pad buffers
-     - 240.1
-     - 132.1
+   * - register tap, after three pad buffers
+     - 267.0
+     - 147.9
      - \-
    * - stream tap, after seven pad buffers
-     - 302.9
-     - 174.3
+     - 309.4
+     - 177.0
      - \-
-   * - the top's own core_clk registers and SRAM clock pins (5,894)
-     - 488.0 to 793.2
-     - 295.2 to 513.9
+   * - the top's own core_clk registers and SRAM clock pins (6,010)
+     - 509.7 to 774.7
+     - 308.6 to 490.2
      - 490 to 590
 
-The east branch arrives 26 ps before the west one at SS, so the two eastern
-partition pins sit about 16 ps under the planned window. The flat figures,
+The east branch arrives 25 ps before the west one at SS, so the two eastern
+partition pins sit about 13 ps under the planned window. The flat figures,
 partitions' registers included, are in the clock section above.
 
 Interface timing
@@ -152,8 +152,8 @@ Scan
   functional start-up.
 - Each external chain passes the top's chain, a lockup latch into each
   partition and the partition's chain, and ends in the flop ``scan_end_i``,
-  which drives ``scan_out[i]`` through one buffer. Chains are at most 10,181
-  flops long on the routed top of run R2, with 34 lockup latches.
+  which drives ``scan_out[i]`` through one buffer. Chains are at most 10,280
+  flops long on the ECO copy's routed top, with 34 lockup latches.
 - The scan budgets are 5 ns in and out against scan_clk's 10 ns period.
 
 Supply and static drop
@@ -167,9 +167,9 @@ Supply and static drop
   the top, so the block takes 3% of VDD per rail from the hub's budget,
   measured from the M7 pins, with 3 mW per fakeram7_256x256 and 1.5 mW per
   fakeram_256x64.
-- Measured by signoff's ir: 0.46% on VDD and 0.42% on VSS in the
-  partition (build p3e), and 0.40% on each rail at the top of run R2, with the
-  SRAM channels strapped in M5 and M7.
+- Measured by signoff's ir on the ECO copy: 0.36% on VDD and 0.34% on VSS
+  in the partition, and 0.40% on each rail at the top, with the SRAM
+  channels strapped in M5 and M7.
 
 Keep-outs
 ---------
@@ -195,18 +195,18 @@ from the bench's idle and workload runs annotated on the routed netlists
      - idle (mW)
      - full load (mW)
      - ratio
-   * - four partitions (build p3e)
-     - 16.97
-     - 56.82
-     - 29.9%
-   * - top of run R2 with its four partitions
-     - 21.84
-     - 68.93
+   * - four partitions of the ECO copy
+     - 17.36
+     - 57.05
+     - 30.4%
+   * - the ECO copy's top with its four partitions
+     - 21.86
+     - 68.92
      - 31.7%
 
 The specification asks for at most 18%. On the partitions of the flow of
 commit 1f6d765 (32.8%), the clock of the path that runs in passthrough was
-12.4 of their 19.9 mW at idle; the breakdown has not been repeated on p3e.
+12.4 of their 19.9 mW at idle; the breakdown has not been repeated since.
 
 What the hub must keep
 ----------------------
@@ -277,11 +277,11 @@ The abstract targets bring their level up to date first; the ECO stage and
 the views run again only when older than their inputs, so on finished
 levels they only check.
 
-The views in ``build/handoff`` now come from the signed-off partition of
-build p3e (``runs/port_eco_swaps.rst``) and from run R2 of the top
-(``runs/top_route6.rst``, 731.92 x 365.76 um), written with
-``make handoff HANDOFF_ABSTRACTS=`` at commit cd5a0ee; the top is not
-signed off (clocks open).
+The views in ``build/handoff`` come from the ECO copy's signed-off
+partition and top (``runs/eco_layout.rst``, "Third patch", 731.92 x 365.76
+um), written with ``make handoff HANDOFF_ABSTRACTS=`` and the copy's results
+at commit 9863941. Both levels give SIGNOFF PASS; the own checks across the
+hierarchy (flat timing, flat clocks and idle power) miss their targets.
 
 Hub constraints
 ~~~~~~~~~~~~~~~

@@ -788,3 +788,46 @@ since it ran), and then the partition's finish and GDS merge. The stage
 found nothing to change and left the database as it was (its hash is the
 one signoff had judged). ``signoff run signoff/rcu_port_eco.toml --record``
 on the new GDS gave SIGNOFF PASS with 28 checks and the same figures.
+
+``signoff run signoff/rcu_top_eco.toml --record`` on this top (at commit
+ef30036): SIGNOFF PASS with 30 checks (antenna, rebuilt, faults and record
+not applicable). Figures from the run, also in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first whole run (before the pin update)
+     - final
+   * - verdict
+     - SIGNOFF FAIL: crossings, macros, drc, lvs, slack (pending row only)
+       and levels
+     - SIGNOFF PASS, 30 checks
+   * - setup, func, SS
+     - +8.2 ps
+     - +7.9 ps (``u_pool.set_b_port[0]`` into ``u_port0/lb_enc_rdata[45]``)
+   * - hold, FF, both modes
+     - +10.2 ps
+     - +9.4 ps (``u_port2/scan_out[2]`` to ``scan_lockup_hop3_2/D``)
+   * - scan setup, SS
+     - +144.1 ps
+     - +145.5 ps
+   * - port-register skew, clock slew at TT
+     - 37.9 ps, 47.1 ps
+     - 34.9 ps, 46.5 ps
+   * - drc
+     - 8 M5.S.2 markers at the partitions' north edges
+     - 0 markers (548 of 2,738 windows)
+   * - lvs opens, macros
+     - 440 nets open, 345 LEF differences
+     - 0, 0
+   * - static drop
+     - 0.34% (VDD), 0.30% (VSS)
+     - 0.40% on each rail
+   * - wire
+     - 766,163 um
+     - 768,746 um, 443,935 vias
+
+The own checks across the hierarchy on these databases are in
+``runs/own_checks.rst``, "Third patch": scan shift, xprop and SLVT pass,
+flat timing, flat clocks and idle power miss their targets.

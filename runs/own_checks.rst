@@ -134,3 +134,74 @@ corner, each level's final views and SPEF; the third routed top of
 Against the placement estimate above (31.5% and 30.3%) the routed views
 raise the idle share by 1.3 and 3.6 points; the difference was not broken
 down by net class.
+
+Third patch
+-----------
+
+Every own check ran again on the ECO copy's final databases: the partition
+that ``signoff run signoff/rcu_port_eco.toml`` passed and the top that
+``signoff run signoff/rcu_top_eco.toml`` passed after its pin update and
+second ECO round (``runs/eco_layout.rst``, "Third patch"), in ``build/eco``
+(``make check-NAME LEVEL=...``, ``make rcu_port-clocks`` and ``make
+rcu_top-clock-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan_shift, partition
+     - ``CHECK scan_shift PASS chains 8 failing 0 flops 18699 longest 2384 lockups 2 cycles 4792 seed 1``
+   * - scan_shift, top
+     - ``CHECK scan_shift PASS chains 8 failing 0 flops 80894 longest 10280 lockups 34 cycles 20584 seed 1``
+   * - xprop, partition
+     - ``CHECK xprop PASS control_outputs 21 unknown 0 cycles 400``
+   * - xprop, top
+     - ``CHECK xprop PASS control_outputs 18 unknown 0 cycles 400``
+   * - slvt, partition
+     - ``CHECK slvt PASS slvt_pct 10.02 limit 25 slvt 12600 cells 125805``
+   * - slvt, top
+     - ``CHECK slvt PASS slvt_pct 9.10 limit 25 slvt 3856 cells 42354``
+   * - power_ratio, partitions
+     - ``CHECK power_ratio FAIL ratio_pct 30.4 limit 18 idle_mw 17.358 full_mw 57.051``
+   * - power_ratio, top with them
+     - ``CHECK power_ratio FAIL ratio_pct 31.7 limit 18 idle_mw 21.860 full_mw 68.919``
+   * - flat_timing
+     - ``CHECK flat_timing FAIL sessions_failing 4 wns_setup_ps -31.8 wns_hold_ps -17.4``
+   * - flat_clocks, SS
+     - ``FAIL insertion_max_ps 774.7 insertion_min_ps 509.7 skew_ps 265.0 gate_window_ps 37.0 port_insertion_max_ps 87.3``
+   * - flat_clocks, FF
+     - ``FAIL insertion_max_ps 490.2 insertion_min_ps 308.6 skew_ps 181.6 gate_window_ps 17.5 port_insertion_max_ps 59.1``
+   * - partition clock report, SS
+     - core_clk 316.6 to 420.4 ps from the pin (skew 103.8) against 320 and
+       80; port_clk 66.9 to 70.4 ps
+
+Flat timing by session:
+
+.. code-block:: text
+
+   func SS  setup -31.8 ps (TNS -450.9)  hold +26.0 ps
+   func FF  setup +212.1 ps              hold -11.0 ps (TNS -15.7)
+   scan SS  setup -13.2 ps (TNS -274.4)  hold +15.0 ps
+   scan FF  setup +1,789.6 ps            hold -17.4 ps (TNS -71.7)
+
+The func setup misses are all paths that enter a partition. The worst runs
+from the pool's grant register ``u_pool.set_b_port[3]`` through the rate
+buffer's read data to ``u_port3/rb_enc_rdata_q[17]``, and ends after eight
+hold buffers that the partition put on its input for its own minimum input
+budget. The others reach ``u_link_cdc.tx_data`` from ``portN_tx_ready``,
+behind five hold buffers at the top and eight in the partition. The top's
+own timing reads the same paths through the partition's Liberty view and
+passes them (signoff slack: setup +7.9 ps, ``u_pool.set_b_port[0]`` into
+``u_port0/lb_enc_rdata[45]``), so the view is up to about 40 ps optimistic
+on these boundary paths. The func hold miss is the path into
+``scan_lockup_hop3_2`` from partition 2's last chain flop, +9.4 ps through
+the view and -11.0 ps flat. We have not traced which part of the view's
+arcs (clock latency inside the partition, its pin slew or the derates)
+makes the difference.
+
+Against the frozen top (run R2), flat scan setup moved from -154.3 to
+-13.2 ps (not traced to one change of the ECO top's flows), scan hold is about the same (-18.5 to -17.4 ps at
+``u_port1``'s link synchronizers), and func, which passed on R2, now
+misses. The flat core_clk range moved from 488.0 to 793.2 ps to 509.7 to
+774.7 ps.

@@ -447,6 +447,17 @@ estimates.
      - 0 (global route)
      - 0 after 13 passes (39,690 to 0); signoff drc 0
      - 125,805 cells, 17,383 um2, 66.6% of the core
+   * - `eco_layout`_
+     - rcu_top (third patch)
+     - second patch's route through clock and slew edits, pin update and
+       a second ECO round; finish, GDS; signoff --record SIGNOFF PASS, 30
+       checks
+     - +7.9 (signoff); scan +145.5
+     - 0
+     - +9.4 (signoff, FF, both modes)
+     - none left
+     - ECO routes of 90, 6 and 1,380 nets to 0; signoff drc 0
+     - 42,354 cells, 731.92 x 365.76 um
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst

@@ -47,3 +47,19 @@ rcu_top,setup_slack_ns,0.003742
 rcu_top,synth_cells,23331
 rcu_top,timed_endpoints,37768
 rcu_top,wire_length_um,701840
+rcu_top_eco,bench_port_reencode_mpixel_s,800
+rcu_top_eco,bench_steady_from_ns,2830
+rcu_top_eco,bench_steady_to_ns,26338
+rcu_top_eco,cell_area_um2,6084
+rcu_top_eco,core_area_um2,265208
+rcu_top_eco,die_area_um2,267707
+rcu_top_eco,excepted_endpoints,184
+rcu_top_eco,exceptions,13
+rcu_top_eco,hold_slack_ns,0.009426
+rcu_top_eco,max_delays_ns,1.25
+rcu_top_eco,period_ns,1.25
+rcu_top_eco,power_mw,143.413
+rcu_top_eco,setup_slack_ns,0.007881
+rcu_top_eco,synth_cells,24583
+rcu_top_eco,timed_endpoints,38944
+rcu_top_eco,wire_length_um,768746
