@@ -44,7 +44,9 @@ the new partition's views: clock and slew edits, a pin update that routes
 the nets of the 345 partition pins that the new partition placed elsewhere,
 and a second ECO round (`runs/eco_layout.rst`, "Third patch"). `make` from
 a clean checkout builds the top from synthesis on the partition's final
-views instead; that build has not been run.
+views instead; that build has not been run. Every ECO script and the patch
+stay in use in that build (the pin update then finds no moved pin and ends
+at once), so none is kept outside it.
 
 The frozen design's levels were laid out and judged before the ECO: its
 partition (build p3e, `runs/port_eco_swaps.rst`) gives SIGNOFF PASS with 27
