@@ -196,9 +196,19 @@ passes them (signoff slack: setup +7.9 ps, ``u_pool.set_b_port[0]`` into
 ``u_port0/lb_enc_rdata[45]``), so the view is up to about 40 ps optimistic
 on these boundary paths. The func hold miss is the path into
 ``scan_lockup_hop3_2`` from partition 2's last chain flop, +9.4 ps through
-the view and -11.0 ps flat. We have not traced which part of the view's
-arcs (clock latency inside the partition, its pin slew or the derates)
-makes the difference.
+the view and -11.0 ps flat.
+
+The views leave out the partition's own 5% derates. A probe wrote the
+partition's slow view twice in the flow's view session, once with the
+constraints' ``set_timing_derate -early 0.95`` and ``-late 1.05`` and
+once with both set to 1.0: the two files were identical, while the same
+session's timing report moved the input path's clock by 16.1 ps (321.0
+to 337.1 ps at the capturing register). The top then applies its derates
+to the view's delay arcs but not to its setup and hold arcs, so a path
+that enters a partition loses the 5% on the partition's part of the data
+path and of the capturing clock, about 35 ps on the pool's read data. The
+fix belongs in the views (or in budgets that carry the partition's
+derates), and has not been made.
 
 Against the frozen top (run R2), flat scan setup moved from -154.3 to
 -13.2 ps (not traced to one change of the ECO top's flows), scan hold is about the same (-18.5 to -17.4 ps at

@@ -33,7 +33,7 @@ Both levels of the copy pass signoff: the partition gives SIGNOFF PASS with
 project's own checks across the hierarchy miss their targets: flat timing
 (setup -31.8 ps at SS on paths into the partitions, hold -11.0 ps at FF at
 a scan hop latch, where the top's timing through the partition's Liberty
-view passes), the flat core_clk tree (over its insertion cap and skew), and
+view passes because the views carry none of the partition's derates), the flat core_clk tree (over its insertion cap and skew), and
 idle power (31.7% of full load against 18%). They stand in
 `signoff/pending` and under "Open" below.
 
@@ -137,8 +137,10 @@ figures):
   11 endpoints inside the partitions, reached from the pool's read data and
   from `portN_tx_ready`, and func hold -11.0 ps at FF on two scan hop
   latches behind partition 2; in scan mode, setup -13.2 ps at SS from `scan_en` into partition 3's scan-enable pins, and hold -17.4 ps at FF at `u_port1`'s link synchronizers. The top's own timing reads the
-  same paths through the partition's Liberty view and passes them, so the
-  view is optimistic there by up to about 40 ps; the cause is not traced.
+  same paths through the partition's Liberty view and passes them: the
+  views that `write_timing_model` writes carry none of the partition's 5%
+  derates (a probe wrote identical views with and without them), so the
+  top's signoff leaves them out on boundary paths (`runs/own_checks.rst`).
 - The flat core_clk tree over its cap and skew (`make check-flat_clocks`):
   core_clk reaches its 80,630 sinks at 509.7 to 774.7 ps at SS (skew 265.0) against 590 and 100 ps. The partitions' registers lie at 530.4 to 664.6 ps and the ring bridge's 18 return capture registers at 774.7 ps. The six regional gates are within 37.0 ps and pass their window.
 - Idle power at 30.4% (partitions) and 31.7% (top) of full load against
