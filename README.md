@@ -58,9 +58,9 @@ clock slew 169.8 ps).
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
 specified uncertainty unless stated. Every figure is the ECO copy's
-(third patch): partition figures from the signoff run rcu_port_eco and
-top figures from the signoff run rcu_top_eco, both recorded in
-`runs/signoff.csv` at commit ef30036, and own-check figures from the same
+(third patch): partition figures from the signoff run rcu_port_eco at
+commit 59449c2 and top figures from the signoff run rcu_top_eco at commit
+ef30036, both recorded in `runs/signoff.csv`, and own-check figures from the same
 databases (`runs/own_checks.rst`, "Third patch"). Figures that rest on the
 SRAMs' typical-only views are estimates.
 
