@@ -91,7 +91,15 @@ ci-eco-rcu_top: eco-src
 	cd $(ECO_DIR) && $(call orfs,rcu_top) $(TOP_SYNTH_V)
 	signoff run signoff/rcu_top_eco.toml --early $(ECO_DIR)/$(TOP_SYNTH_V)
 
-ci: ci-bench $(CI_TARGETS)
+# The port reset's kept registers, on the ECO copy's partition RTL, after
+# the check has failed on its bad case.
+.PHONY: ci-reset-keep
+ci-reset-keep: eco-src
+	mkdir -p build/checks
+	$(MAKE) --no-print-directory check-reset_keep-bad
+	$(MAKE) --no-print-directory -C $(ECO_DIR) check-reset_keep LEVEL=rcu_port
+
+ci: ci-reset-keep ci-bench $(CI_TARGETS)
 
 # The frozen levels' synthesized netlists are the start of the ECO's
 # frozen check, which holds the block's ports.
@@ -113,6 +121,7 @@ own-checks:
 	    $(MAKE) --no-print-directory check-$$check LEVEL=$$level || status=1; \
 	  done; \
 	done; \
+	$(MAKE) --no-print-directory check-reset_keep LEVEL=rcu_port || status=1; \
 	$(MAKE) --no-print-directory check-flat_timing || status=1; \
 	$(MAKE) --no-print-directory check-flat_clocks || status=1; \
 	$(MAKE) --no-print-directory rcu_port-clocks || status=1; \

@@ -145,3 +145,26 @@ check-flat_clocks:
 	  esac; \
 	done; \
 	exit $$status
+
+# KEPT REGISTERS AND ASYNCHRONOUS RESETS
+# A reset asserted asynchronously may fall inside any register's setup and
+# hold window, so no register that it keeps (does not clear) may read it in
+# its D or enable input. Read from the RTL; the bad case must fail, listing
+# its read pointer.
+RESET_KEEP_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+RESET_KEEP_NETS_rcu_port = port_reset_n
+
+.PHONY: check-reset_keep check-reset_keep-bad
+check-reset_keep:
+	python3 checks/reset_keep.py --design designs/$(LEVEL).json --lib $(RESET_KEEP_LIB) \
+	  $(addprefix --reset ,$(RESET_KEEP_NETS_$(LEVEL))) --work $(CHECKS_WORK)/reset_keep
+
+check-reset_keep-bad:
+	mkdir -p build/checks
+	python3 checks/reset_keep.py --top reset_keep_bad --files tests/cases/checks/reset_keep_bad.sv \
+	  --reset rst_n --work build/checks/reset_keep_bad > build/checks/reset_keep_bad.log; \
+	  status=$$?; cat build/checks/reset_keep_bad.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^  rst_n: read_ptr (4 bits)" build/checks/reset_keep_bad.log \
+	    || ! grep -q "^CHECK reset_keep FAIL .* readers 2 held 1 sampled 0 kept 1$$" build/checks/reset_keep_bad.log; then \
+	    echo "CHECK reset_keep_bad FAIL the check did not fail on its bad case as it must"; exit 1; \
+	  fi; echo "CHECK reset_keep_bad PASS the check fails on its bad case"

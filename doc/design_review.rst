@@ -364,9 +364,26 @@ in ``build/eco``.
        output stage read the word at that edge, since ``port_up`` falls
        only there, while the reset cleared the output registers.
      - high
-     - The reset holds the output stage's read and discard enables low
-       while it is asserted, so the word waits in the crossing for the
-       release.
+     - The output stage takes the reset from one port_clk sample of it,
+       which falls at that edge together with ``tx_valid``. A first word
+       read at that edge was never offered: the stage keeps it through
+       the reset, and it leads the next frame after the release (E18).
      - bench test ``port_before`` (one-word frames taken 0 to 40 core
        cycles before the fall on 1.6, 3.33 and 10 ns port clocks): 12
        frames lost before the fix, none on the ECO copy
+   * - E18
+     - A port reset that falls inside the setup and hold window of the
+       link crossing's read pointers corrupts the crossing until the next
+       core reset. E17's first fix gated the read and discard enables with
+       the asynchronously asserted reset, which does not clear the
+       pointers, so the binary pointer and its Gray copy could settle at a
+       mix of old and new bits and disagree.
+     - high
+     - The reset reaches the output stage only through one port_clk
+       register that samples it. The stage's registers, the pointers'
+       enables and ``tx_valid`` read that sample, so they act at the same
+       edge, and no register that the reset keeps reads the reset itself.
+     - own check ``reset_keep`` (the partition's RTL through Yosys with
+       its registers unmapped): lists ``read_ptr`` and ``read_gray``,
+       5 bits each, before the fix and no register on the ECO copy; bench
+       tests ``port_fall`` and ``port_before`` on the ECO copy

@@ -147,6 +147,8 @@ port reset cuts only the frame on the link, the one whose first word
 has not taken. Every other frame that the port has taken, including one
 taken in the core cycles before the reset reached the core side and one
 whose words were already in the link crossing, leaves after the release.
+``portN_tx_valid`` falls at the first port_clk edge after ``portN_rst_n``
+falls, and a word offered up to that edge may be taken there.
 
 Partition ports
 ---------------

@@ -841,7 +841,9 @@ Resets
 Each domain has its own reset, asserted asynchronously and released through
 ``rcu_reset_sync``: ``core_rst_n``, ``portN_rst_n`` (partition ``port_rst_n``)
 and ``ring_rst_n``. Valid and ready outputs are low while the logic behind
-them is in reset. The synchronized core reset is ORed into every regional gate
+them is in reset. The link output stage enters a port reset at the first
+port_clk edge after ``portN_rst_n`` falls, so ``portN_tx_valid`` falls at
+that edge. The synchronized core reset is ORed into every regional gate
 enable, so gated logic is clocked through reset.
 
 .. list-table::
@@ -866,7 +868,9 @@ enable, so gated logic is clocked through reset.
      - 200 ns
      - clears port N's link side and cuts only the frame on the link, the
        one whose first word ``portN_tx_valid`` has offered, taken or not,
-       and whose last word the link has not taken. The crossing drops that
+       and whose last word the link has not taken. ``portN_tx_valid``
+       falls at the first port_clk edge after ``portN_rst_n`` falls, and a
+       word offered up to that edge may be taken there. The crossing drops that
        frame's remaining words after the release. Every other frame that the
        port has taken, including one taken before the core side saw the
        reset, is kept and leaves after the release. The port
@@ -891,9 +895,14 @@ its write pointer, so the link never reads a stale entry. A port reset leaves
 both pointers alone. The core side goes on writing while there is room, the
 port side stops reading, and after the release it reads on from where it
 stopped, dropping words up to the next first word. The reset is asserted
-asynchronously and holds the output stage's read enable low at once, so no
-word leaves the crossing at the port_clk edge where the reset clears the
-output registers. The switch takes no frame
+asynchronously, at any phase of port_clk, so it reaches the port side
+through one port_clk register that samples it: the output stage, the read
+pointer's enable and ``tx_valid`` all take the reset from that sample and
+act at the same edge, and no register that the reset keeps reads the reset
+itself. A word that the stage read at the edge where the sample falls was
+never offered. If it is a first word, the stage keeps it and nothing is
+dropped, so it leads the next frame after the release; any other word is
+dropped with the rest of the frame on the link. The switch takes no frame
 while the port side is down.
 
 The ring bridge has no handshake. A reset clears its own side's halves of both

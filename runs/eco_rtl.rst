@@ -424,3 +424,75 @@ encoder's busy signal, an argument from the RTL and the probe counts, not
 a proof. signoff did not prove either equivalent. No test was
 added, since no input that the specification allows makes either visible
 at the partition's ports; a different mutant draw would stand on its own.
+
+Fourth round: the port reset at any phase of port_clk
+-----------------------------------------------------
+
+The third round's fix gated the output stage's ``take`` and ``discard``
+with ``port_rst_n`` itself. The read pointer ``read_ptr`` and its Gray copy
+``read_gray`` load on ``take || discard`` and are cleared only while the
+crossing is unpaired after a core reset, so a port reset keeps them. The
+port reset is asserted asynchronously, so it can fall inside the setup and
+hold window of those registers while the stage is reading: each pointer
+bit that changes at that edge can settle at its old or its new value, the
+Gray copy can disagree with the binary pointer, and nothing clears them
+until the next core reset. The port side would then send words from the
+wrong slots and the core side would count its room wrongly. Zero-delay
+simulation cannot show this; the netlist can.
+
+The fix (``eco/resets_and_rates.patch``, ``rcu_link_cdc``):
+
+- One port_clk register, ``port_on``, samples the port reset (cleared
+  while ``port_rst_n`` is low, set otherwise). ``port_up``, ``skip`` and
+  the output registers take the reset from it, and ``take`` and
+  ``discard`` are gated by it instead of ``port_rst_n``.
+- ``took`` follows ``take`` while ``port_on`` is high and is cleared while
+  the crossing is unpaired. It marks a word read at the edge where
+  ``port_on`` falls, which ``tx_valid`` never offered.
+- While ``port_on`` is low the stage keeps that word if it is a first word
+  (valid stays set, ``skip`` clears) and clears itself otherwise
+  (``skip`` sets, so the rest of the frame on the link is dropped after the
+  release).
+- ``tx_valid`` is the stage's valid and ``port_on``, so it falls at the
+  first port_clk edge after ``portN_rst_n`` falls, and the link and the
+  stage agree on which words were offered. A word offered up to that edge
+  may be taken there.
+
+New own check ``reset_keep`` (``checks/reset_keep.py``, ``make
+check-reset_keep LEVEL=rcu_port``, run by CI on the ECO copy): the
+partition's RTL read with Yosys (``read_slang``), registers kept unmapped
+(``proc; flatten; opt -fast; opt_dff``), and every register listed whose D
+or enable input reads ``port_reset_n`` while the reset does not hold it
+(asserting the reset neither activates one of its resets nor forces its D
+to constants with the enable on) and whose D and enable read more than the
+reset alone. Its bad case ``tests/cases/checks/reset_keep_bad.sv`` (a
+pointer whose enable reads the reset, beside a flag and a counter that the
+reset clears) must fail listing the pointer alone, and CI runs it first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - ``reset_keep`` on ``port_reset_n``
+   * - ECO copy before the fix (third patch)
+     - FAIL: ``u_link_cdc.read_gray`` and ``u_link_cdc.read_ptr``, 5 bits
+       each; 7 registers read the reset, 5 of them held by it
+   * - ECO copy with the fix
+     - PASS: 1 register reads the reset, ``port_on``, which it holds
+   * - bad case
+     - FAIL: ``read_ptr`` (4 bits); 2 registers read the reset, 1 held
+
+Run on ``core_reset_n`` as well, for information (not part of the check's
+targets): both patches list ``u_strm_in.skid_word`` (67 bits), the input
+skid register, whose enable reads the core reset through ``strm_ready``.
+Its value is read only while ``skid_valid`` is set, which the core reset
+clears and which is set again only by the same enable that loads the word,
+so a corrupt word is never read. It is left as it is.
+
+The bench follows the new link output timing: the sink fails on
+``tx_valid`` high at a port_clk edge while ``portN_rst_n`` is low from the
+second such edge on (was: from the first), and ``port_before`` counts a
+frame whose last word was taken at the first port_clk edge after the fall
+as on the link by that edge (was: "left the link during the reset", an
+error). The partition's unit testbench skips the first port_clk edge of
+its port reset in the same way.
