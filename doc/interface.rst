@@ -148,7 +148,8 @@ has not taken. Every other frame that the port has taken, including one
 taken in the core cycles before the reset reached the core side and one
 whose words were already in the link crossing, leaves after the release.
 ``portN_tx_valid`` falls at the first port_clk edge after ``portN_rst_n``
-falls, and a word offered up to that edge may be taken there.
+falls, and a word offered up to that edge may be taken there; with
+``portN_rst_n`` low from power-up it is low from the first port_clk edge.
 
 Partition ports
 ---------------

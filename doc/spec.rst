@@ -843,7 +843,8 @@ Each domain has its own reset, asserted asynchronously and released through
 and ``ring_rst_n``. Valid and ready outputs are low while the logic behind
 them is in reset. The link output stage enters a port reset at the first
 port_clk edge after ``portN_rst_n`` falls, so ``portN_tx_valid`` falls at
-that edge. The synchronized core reset is ORed into every regional gate
+that edge; with ``portN_rst_n`` low from power-up it is low from the first
+port_clk edge. The synchronized core reset is ORed into every regional gate
 enable, so gated logic is clocked through reset.
 
 .. list-table::

@@ -496,3 +496,17 @@ frame whose last word was taken at the first port_clk edge after the fall
 as on the link by that edge (was: "left the link during the reset", an
 error). The partition's unit testbench skips the first port_clk edge of
 its port reset in the same way.
+
+From a random start the sink now leaves the first two port_clk edges
+unjudged (was: the first). The first mutant run on the fix failed its
+control run (``minreset``, seed 1, random register values, the RTL as
+Yosys reads it): ``tx_valid`` was high at the second edge on ports 2 and 3
+and the sink took a random word. A reset that is low from time zero never
+falls in simulation, so ``rcu_reset_sync`` clears only at the first edge,
+and ``port_on`` samples it at the second; in the RTL bench the time-zero
+assignment happens to give the synchronizer a falling edge. In hardware
+the synchronizer clears as soon as the pin is low, so ``tx_valid`` is low
+from the first port_clk edge, which the specification and interface now
+say; before that edge it holds whatever the registers power up with, as
+the third patch's stage did not (it gated ``tx_valid`` with the reset
+itself).
