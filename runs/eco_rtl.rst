@@ -510,3 +510,37 @@ from the first port_clk edge, which the specification and interface now
 say; before that edge it holds whatever the registers power up with, as
 the third patch's stage did not (it gated ``tx_valid`` with the reset
 itself).
+
+Runs on the fourth form (commit 5a91ebb), each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/rcu_top_eco.toml --only
+       lock,design,bench,coverage,mutants -j 2``
+     - bench 21 of 21, coverage 3 of 3, mutants 2 of 2 items with the
+       same three survivors as the third form (102, 110 and 112, listed
+       above)
+   * - ``signoff run signoff/rcu_port_eco.toml --only
+       lock,design,bench,coverage,mutants -j 2``
+     - bench 16 of 16, coverage 3 of 3, mutants 2 of 2 items with the
+       same two survivors (98 and 101, listed above)
+   * - ``port_fall`` in the partition's bench run
+     - 20 of 20 frames taken after the fall on the link, on every port, at
+       each of the four fall phases
+   * - ``port_before`` in the same run
+     - 1.6 ns: 31 on the link by the first port_clk edge after the fall,
+       10 after the release, 0 cut, 0 lost; 3.33 ns: 25, 12, 4, 0; 10 ns:
+       8, 26, 7, 0
+   * - ``make check-reset_keep LEVEL=rcu_port`` in the copy
+     - PASS, one register (``port_on``) reads the reset and is held by it
+   * - own check ``xprop`` on the partition's synthesized netlist
+       (``FINAL_NETLIST=.../1_2_yosys.v``)
+     - PASS, 21 control outputs, none unknown after 400 cycles
+   * - ``signoff run signoff/rcu_port_eco.toml --early`` on the new
+       partition's global placement
+     - placement, constrained, exceptions and sdc pass
+   * - rate testbench (``tests/unit/run_rate.sh``, the nine runs of CI)
+     - all pass, no lost engine cycle in any case
