@@ -18,7 +18,9 @@ conformance section).
 The design of record is the RTL frozen at commit 8a572b6 with the ECO patch
 `eco/resets_and_rates.patch`, which make applies to a copy of the project in
 `build/eco` (`runs/eco_rtl.rst`). The patch keeps every frame taken after a
-reset (a port reset cuts only the frame on the link), serves ring messages
+reset (a port reset cuts only the frame on the link, and reaches the link
+output stage through one port_clk sample of it, so that no register that
+it keeps reads the asynchronous reset), serves ring messages
 from the first ring edge after a reset, drops a stray ring data flit, and
 brings seven rate runs to 800 Mpixel/s with no lost engine cycle (early
 decoder skip that a chunk's unused end can no longer block, a second chunk
@@ -27,9 +29,17 @@ encoders). On the copy the bench passes (21 of 21 at the top, 16 of 16
 through the partitions), with coverage and mutants at both levels, and the
 rate testbench passes.
 
-Both levels of the copy pass signoff: the partition gives SIGNOFF PASS with
+The last finished layout of both levels is of commit ef30036 and holds the
+third form of the patch, whose link output stage read the port reset itself
+(design review E18). The patch's present form (commit 88b8080 and after)
+changes only that stage, in the partition. Its partition has been laid
+out again from synthesis with the flows of commit e3da9f7 (`runs/eco_layout.rst`,
+"Fourth patch"); the top has not been laid out on it.
+
+On the third form both levels of the copy pass signoff: the partition gives SIGNOFF PASS with
 28 checks (signoff run rcu_port_eco --record at commit 59449c2, flows of commit e3da9f7) and the top SIGNOFF PASS with 30 checks
-(signoff run rcu_top_eco --record at commit ef30036). The design is still **not** signed off, because three of the
+(signoff run rcu_top_eco --record at commit ef30036). The design is still **not** signed off: the port reset fault stays in the
+top's layout until the top is laid out on the present partition, and three of the
 project's own checks across the hierarchy miss their targets: flat timing
 (setup -31.8 ps at SS on paths into the partitions, hold -11.0 ps at FF at
 a scan hop latch, where the top's timing through the partition's Liberty
@@ -57,7 +67,8 @@ clock slew 169.8 ps).
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
-specified uncertainty unless stated. Every figure is the ECO copy's
+specified uncertainty unless stated. Bench, coverage and mutant
+figures are of the patch's present form. Every layout figure is the ECO copy's
 (third patch): partition figures from the signoff run rcu_port_eco at
 commit 59449c2 and top figures from the signoff run rcu_top_eco at commit
 ef30036, both recorded in `runs/signoff.csv`, and own-check figures from the same
@@ -68,7 +79,7 @@ SRAMs' typical-only views are estimates.
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels, own checks pass | rcu_port_eco SIGNOFF PASS (28 checks); rcu_top_eco SIGNOFF PASS (30 checks); own checks: flat timing, flat clocks and idle power fail (pending rows) | signoff runs rcu_port_eco and rcu_top_eco |
 | re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
-| bench | every run passes | 21 of 21 items at the top, 16 of 16 through the partitions (both with `port_before`); coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 100% and 85% of the control draw, 3 survivors that the bench cannot reach, listed; partition 100% and 90%, 2 survivors that change registers only in cycles in which nothing reads them, listed) | rcu_top_eco, rcu_port_eco, `runs/eco_rtl.rst` |
+| bench | every run passes | 21 of 21 items at the top, 16 of 16 through the partitions (both with `port_before`); coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 100% and 85% of the control draw, 3 survivors that the bench cannot reach, listed; partition 100% and 90%, 2 survivors that change registers only in cycles in which nothing reads them, listed); own check `reset_keep` passes on the partition | present form at commit 5a91ebb: `signoff run --only lock,design,bench,coverage,mutants` of rcu_top_eco and rcu_port_eco, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 117,050 after synthesis, 107,446 counted by signoff size, 125,805 placed | rcu_port_eco |
 | top cells | about 23,000 (corrected at RTL freeze; first estimate 15,000) | 24,583 after synthesis, 22,665 counted by signoff size, 42,354 placed with trees, repair and hold buffers | rcu_top_eco |
 | partition setup and hold | 0 at SS and FF, both modes | setup +0.2 ps (func, an input budget path), hold +6.7 ps (FF), scan setup +1,287 ps | rcu_port_eco |
@@ -106,7 +117,9 @@ Closed:
   grid, scan, clock-tree and ECO scripts; the project's own checks in
   `checks/`.
 - The ECO patch on the RTL: frames kept through resets (a port reset cuts
-  only the frame on the link), ring messages served after resets, the
+  only the frame on the link, and reaches the link output stage through one
+  port_clk sample, so the crossing's kept pointers never read the
+  asynchronous reset: own check `reset_keep`), ring messages served after resets, the
   stray data flit dropped, the decoder's early skip with the chunk's last
   pop held for it, the second chunk limit with the engines' lag and the
   line-pace rule, 32-bit pops for the decoders' rate buffers and the merge
@@ -132,6 +145,22 @@ Closed:
 
 Open (misses of the targets also stand in `signoff/pending` with their
 figures):
+
+- The top has not been laid out on the present form's partition: its last
+  finished layout (commit ef30036) merges the third form's partition, whose
+  link crossing can be corrupted by a port reset that falls inside the read
+  pointers' setup and hold window (design review E18). The top's netlist
+  does not change, and its ECO stages and pin update are the way on from
+  a routed top; `make` builds it from synthesis on the partition's views.
+- With `portN_rst_n` low from power-up, `portN_tx_valid` is low from the
+  first port_clk edge; before that edge it follows the output stage's
+  power-up register values (the third form gated it with the reset itself,
+  which E18 removes).
+- `reset_keep` run on `core_reset_n` for information lists the input skid
+  register `u_strm_in.skid_word` (67 bits), whose enable reads the core
+  reset through `strm_ready`. Its value is read only while `skid_valid` is
+  set, which the core reset clears and which only the same enable sets
+  again, so it is left as it is and the check's target is the port reset.
 
 - Flat timing (`make check-flat_timing`): func setup -31.8 ps at SS on
   11 endpoints inside the partitions, reached from the pool's read data and
@@ -182,6 +211,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It applies the ECO patch to the copy in `build/eco` (`make eco-src`), runs
+the own check `reset_keep` on its bad case (which must fail) and on the
+copy's partition RTL (no register that the port reset keeps may read it),
+runs
 `signoff run --only lock,design,bench,coverage,mutants` on both levels of
 the copy (`signoff/*_eco.toml`) and `--only lock,design,bench` on the frozen
 levels, the rate testbench in the copy (`tests/unit/run_rate.sh` with the
