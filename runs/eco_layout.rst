@@ -831,3 +831,112 @@ not applicable). Figures from the run, also in ``runs/signoff.csv``:
 The own checks across the hierarchy on these databases are in
 ``runs/own_checks.rst``, "Third patch": scan shift, xprop and SLVT pass,
 flat timing, flat clocks and idle power miss their targets.
+
+Fourth patch
+~~~~~~~~~~~~
+
+The fourth form of the patch changes only the link crossing's output stage
+(``runs/eco_rtl.rst``, "Fourth round": the port reset sampled once). The
+build folder held no database of the third patch any more, so the
+partition was laid out again from synthesis with the flows of commit
+e3da9f7 (unchanged since), ``make eco-rcu_port-abstract NUM_CORES=10``
+at commit 88b8080 (the patch's RTL has not changed since; later commits
+change the bench and documents). The top was not laid out on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition stage
+     - time
+     - result
+   * - synthesis
+     - 3 min 45 s
+     - 14,862 um2 of cells
+   * - floorplan to detailed placement
+     - 14 min 8 s (global placement)
+     - 61% utilization after global placement
+   * - clock tree
+     - 11 min 33 s
+     - scan hold repair 8,853 buffers, scan hold +15.0 ps; func setup
+       +2.9 ps after functional repair
+   * - global route
+     - 13 min 39 s
+     - 0 overflow; M2 62.9%, M3 61.1%, M4 26.2%, M5 24.9%; 826,639 um;
+       503 hold buffers
+   * - detailed route
+     - 1 h 50 min 44 s, peak 38.6 GB, 10 threads
+     - 38,287 / 4,175 / 3,052 / 117 / 13 / 5 / 5 / 1 / 0 violations over
+       9 passes; 614,488 um, 1,268,072 vias
+   * - ECO stage
+     - about 10 min
+     - no router marker; 177 registers on slower threshold twins for
+       scan hold (hold +5.0 ps on the stage's reading), no new cell, so
+       no routing round
+   * - finish
+     - 7 min 20 s (final report), then the GDS merge and the three views,
+       each corner in a tool run of its own
+     - ``6_final.odb``, SPEF, GDS; 17,460 um2 of cells, 67% of the core
+
+.. image:: eco5_port_routed.png
+   :alt: Routed partition of the fourth patch, M2 to M6
+
+``signoff run signoff/rcu_port_eco.toml --record -j 8`` (at commit
+675bf04, ``--out build/so_port4``): **SIGNOFF FAIL**, 27 checks passing
+and clocks failing (macros, antenna, rebuilt, levels, faults and record
+not applicable). Figures from the run, now in ``runs/signoff.csv``
+(which held the third form's before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third patch
+     - fourth patch
+   * - setup, func, SS; hold, FF
+     - +0.2 ps; +6.7 ps
+     - +26.4 ps; +5.0 ps
+   * - synthesized cells, cell area
+     - 117,050, 17,383 um2
+     - about 116,890 (as the record rounds it), 17,372 um2
+   * - wire, power
+     - 625,026 um, 15.32 mW
+     - 614,488 um, 15.28 mW
+   * - drc, lvs, routing, ir
+     - pass
+     - pass (drc on 58 of 289 windows), 7 of 7, 5 of 5, 2 of 2
+   * - bench, coverage, mutants, gatesim
+     - pass
+     - 16 of 16, 3 of 3, 2 of 2, 24 of 24
+   * - clocks
+     - pass (slew 35.5 ps)
+     - **fail**: clock slew at TT 97.8 ps against 60 on 33 of 18,716
+       pins, the link output registers ``u_link_cdc.tx_data``,
+       ``tx_sof`` and ``tx_eof``
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1342 s
+     fail slew/func/TT: 97.831 ps (at most 60), u_link_cdc.tx_data[17]$_SDFF_PN0_/CLK; 33 of 18716 pins over
+     fail slew/scan/TT: 97.831 ps (at most 60), u_link_cdc.tx_data[17]$_SDFF_PN0_/CLK; 33 of 18716 pins over
+
+Cause, read from the routed database and the clock tree stage's log: the
+34 link output registers hang on one branch net, ``_108931_``, driven by
+``clock_pad_326``, a BUFx4 pad buffer of the project's clock balance stage
+(``flow/rcu_port/clock_balance.tcl``: "target 373.2 ps, 658 pad buffers"),
+at (70.8, 12.4) um, with its sinks spread over 30 um along the south
+edge. The balance padded this port_clk branch toward the core_clk target,
+so port_clk now reaches the partition's registers at 284.0 to 383.9 ps at
+SS (skew 100.0 ps; ``clocks_slow`` of the partition's clock report) and
+190.9 to 243.5 ps at FF, against the partition's share of 350 and 80 ps
+and against 66.9 to 70.4 ps on the third patch. core_clk reads 316.0 to
+409.3 ps at SS (skew 93.4, third patch 316.6 to 420.4 and 103.8). Why the
+balance took this branch in this run and not in the third patch's was not
+traced: the third patch's logs were not kept. A repair needs the balance
+to leave port_clk branches alone and the partition's clock tree and route
+run again, or an ECO on this branch's pad buffer; neither was made.
+
+Own checks on the routed partition: SLVT 10.07% (pass), xprop 21 control
+outputs known (pass), scan shift 8 chains of up to 2,386 flops with 2
+lockup latches (pass), ``reset_keep`` (pass). Idle power and the
+checks across the hierarchy were not run, since the top was not laid
+out on this partition.

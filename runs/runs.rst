@@ -458,6 +458,17 @@ estimates.
      - none left
      - ECO routes of 90, 6 and 1,380 nets to 0; signoff drc 0
      - 42,354 cells, 731.92 x 365.76 um
+   * - `eco_layout`_
+     - rcu_port (fourth patch)
+     - synthesis to final database, ECO stage (177 threshold swaps, no
+       round), views; signoff --record SIGNOFF FAIL (clocks: slew 97.8 ps
+       on the link output registers), 27 checks passing
+     - +26.4 (signoff)
+     - 0
+     - +5.0 (signoff, FF)
+     - 0 (global route)
+     - 0 after 9 passes (38,287 to 0); signoff drc 0
+     - 17,372 um2, 67% of the core
 
 .. _first_synthesis: first_synthesis.rst
 .. _port_place: port_place.rst

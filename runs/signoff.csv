@@ -18,19 +18,19 @@ rcu_port,wire_length_um,650867
 rcu_port_eco,bench_port_reencode_mpixel_s,800
 rcu_port_eco,bench_steady_from_ns,2830
 rcu_port_eco,bench_steady_to_ns,26338
-rcu_port_eco,cell_area_um2,17382.8
+rcu_port_eco,cell_area_um2,17372.4
 rcu_port_eco,core_area_um2,26244
 rcu_port_eco,die_area_um2,26948.5
-rcu_port_eco,excepted_endpoints,134
+rcu_port_eco,excepted_endpoints,138
 rcu_port_eco,exceptions,14
-rcu_port_eco,hold_slack_ns,0.006692
+rcu_port_eco,hold_slack_ns,0.005024
 rcu_port_eco,max_delays_ns,1.25
 rcu_port_eco,period_ns,1.25
-rcu_port_eco,power_mw,15.3204
-rcu_port_eco,setup_slack_ns,0.000193
-rcu_port_eco,synth_cells,117050
-rcu_port_eco,timed_endpoints,94892
-rcu_port_eco,wire_length_um,625026
+rcu_port_eco,power_mw,15.2778
+rcu_port_eco,setup_slack_ns,0.026415
+rcu_port_eco,synth_cells,116893
+rcu_port_eco,timed_endpoints,94884
+rcu_port_eco,wire_length_um,614488
 rcu_top,bench_port_reencode_mpixel_s,800
 rcu_top,bench_steady_from_ns,2750
 rcu_top,bench_steady_to_ns,26320

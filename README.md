@@ -34,7 +34,12 @@ third form of the patch, whose link output stage read the port reset itself
 (design review E18). The patch's present form (commit 88b8080 and after)
 changes only that stage, in the partition. Its partition has been laid
 out again from synthesis with the flows of commit e3da9f7 (`runs/eco_layout.rst`,
-"Fourth patch"); the top has not been laid out on it.
+"Fourth patch"); the top has not been laid out on it. That partition's
+signoff run (rcu_port_eco --record at commit 675bf04) gives **SIGNOFF FAIL**:
+27 checks pass, with setup +26.4 ps and hold +5.0 ps, and clocks fails on
+the clock slew of the 34 link output registers (97.8 ps at TT against 60),
+which a pad buffer of the clock balance stage drives alone (pending row
+`rcu_port_eco:clocks`).
 
 On the third form both levels of the copy pass signoff: the partition gives SIGNOFF PASS with
 28 checks (signoff run rcu_port_eco --record at commit 59449c2, flows of commit e3da9f7) and the top SIGNOFF PASS with 30 checks
@@ -71,13 +76,14 @@ specified uncertainty unless stated. Bench, coverage and mutant
 figures are of the patch's present form. Every layout figure is the ECO copy's
 (third patch): partition figures from the signoff run rcu_port_eco at
 commit 59449c2 and top figures from the signoff run rcu_top_eco at commit
-ef30036, both recorded in `runs/signoff.csv`, and own-check figures from the same
+ef30036 (`runs/eco_layout.rst`, "Third patch"; `runs/signoff.csv` now
+holds the fourth form's partition run in place of the third's), and own-check figures from the same
 databases (`runs/own_checks.rst`, "Third patch"). Figures that rest on the
 SRAMs' typical-only views are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels, own checks pass | rcu_port_eco SIGNOFF PASS (28 checks); rcu_top_eco SIGNOFF PASS (30 checks); own checks: flat timing, flat clocks and idle power fail (pending rows) | signoff runs rcu_port_eco and rcu_top_eco |
+| sign-off | SIGNOFF PASS at both levels, own checks pass | third form: rcu_port_eco SIGNOFF PASS (28 checks); rcu_top_eco SIGNOFF PASS (30 checks); present form: partition SIGNOFF FAIL (clocks), top not laid out; own checks: flat timing, flat clocks and idle power fail (pending rows) | signoff runs rcu_port_eco and rcu_top_eco |
 | re-encode throughput per port | at least 800 Mpixel/s | 800.0 (workload, resolution 40.2); no lost engine cycle on the workload, cases_a and the rate runs `rate_chunk`, `rate_tail`, `rate_dense`, `rate_lag`, `rate_short`, `rate_unused` and `rate_burst`; `bigchunk` refused by the chunk limit; case `hibpp` 795.7 at the link over windows of 482.6 ns (resolution 247), 800.0 at the engines | bench and rate testbench on the ECO copy of commit 5614a18, `runs/eco_rtl.rst` |
 | bench | every run passes | 21 of 21 items at the top, 16 of 16 through the partitions (both with `port_before`); coverage 3 of 3 items at both levels; mutants pass both bars at both levels (top 100% and 85% of the control draw, 3 survivors that the bench cannot reach, listed; partition 100% and 90%, 2 survivors that change registers only in cycles in which nothing reads them, listed); own check `reset_keep` passes on the partition | present form at commit 5a91ebb: `signoff run --only lock,design,bench,coverage,mutants` of rcu_top_eco and rcu_port_eco, `runs/eco_rtl.rst` |
 | partition cells | about 115,000 (corrected at RTL freeze; first estimate 30,000), ceiling 230,000 | 117,050 after synthesis, 107,446 counted by signoff size, 125,805 placed | rcu_port_eco |
@@ -152,6 +158,14 @@ figures):
   pointers' setup and hold window (design review E18). The top's netlist
   does not change, and its ECO stages and pin update are the way on from
   a routed top; `make` builds it from synthesis on the partition's views.
+- The present form's partition fails signoff's clocks check: the clock
+  balance stage padded the port_clk branch of the link output registers
+  toward the core_clk target with one BUFx4 for all 34 clock pins (slew
+  97.8 ps at TT), and port_clk now reaches the partition's registers at
+  284.0 to 383.9 ps at SS (skew 100.0) against its share of 350 and 80 ps
+  (66.9 to 70.4 ps on the third form). Why the balance took that branch in
+  this run was not traced; the clock tree and route, or an ECO on that
+  buffer, have to run again (`runs/eco_layout.rst`, "Fourth patch").
 - With `portN_rst_n` low from power-up, `portN_tx_valid` is low from the
   first port_clk edge; before that edge it follows the output stage's
   power-up register values (the third form gated it with the reset itself,
