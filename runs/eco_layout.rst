@@ -929,11 +929,18 @@ so port_clk now reaches the partition's registers at 284.0 to 383.9 ps at
 SS (skew 100.0 ps; ``clocks_slow`` of the partition's clock report) and
 190.9 to 243.5 ps at FF, against the partition's share of 350 and 80 ps
 and against 66.9 to 70.4 ps on the third patch. core_clk reads 316.0 to
-409.3 ps at SS (skew 93.4, third patch 316.6 to 420.4 and 103.8). Why the
-balance took this branch in this run and not in the third patch's was not
-traced: the third patch's logs were not kept. A repair needs the balance
-to leave port_clk branches alone and the partition's clock tree and route
-run again, or an ECO on this branch's pad buffer; neither was made.
+409.3 ps at SS (skew 93.4, third patch 316.6 to 420.4 and 103.8).
+
+Walking the branch back from ``clock_pad_326``: ten more BUFx4 pad
+buffers (``clock_pad_327`` to ``_329`` and ``_633`` to ``_639``), then
+``_206793_``, an ICGx1 clock gate on ``clknet_1_0__leaf_port_clk``.
+Synthesis gated the output registers' clock, which their new enable
+(load, or the port reset sample's clear) allows. ``clock_balance::branches``
+takes the output of every clock gate but the engine gate as a branch root
+and pads it toward the core_clk target, without looking at which clock the
+gate passes, so this port_clk branch got 11 pad buffers. A repair is a
+balance that leaves gates on port_clk alone, then the partition's clock
+tree and route again; it was not made.
 
 Own checks on the routed partition: SLVT 10.07% (pass), xprop 21 control
 outputs known (pass), scan shift 8 chains of up to 2,386 flops with 2

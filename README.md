@@ -163,9 +163,12 @@ figures):
   toward the core_clk target with one BUFx4 for all 34 clock pins (slew
   97.8 ps at TT), and port_clk now reaches the partition's registers at
   284.0 to 383.9 ps at SS (skew 100.0) against its share of 350 and 80 ps
-  (66.9 to 70.4 ps on the third form). Why the balance took that branch in
-  this run was not traced; the clock tree and route, or an ECO on that
-  buffer, have to run again (`runs/eco_layout.rst`, "Fourth patch").
+  (66.9 to 70.4 ps on the third form). Synthesis now puts those registers
+  behind a clock gate on port_clk, and the balance pads every gate's branch
+  toward core_clk without looking at its clock (11 pad buffers here). The
+  repair, a balance that leaves port_clk gates alone and the partition's
+  tree and route again, has not been made (`runs/eco_layout.rst`,
+  "Fourth patch").
 - With `portN_rst_n` low from power-up, `portN_tx_valid` is low from the
   first port_clk edge; before that edge it follows the output stage's
   power-up register values (the third form gated it with the reset itself,
